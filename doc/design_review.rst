@@ -1,0 +1,141 @@
+Pune-LFE design review
+======================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and again later
+on the plan alone. Each row below is a case that failed on the plan as it then stood, the change that answers it,
+and the test or run that covers it. Bench runs are named as in ``design.json``. Where a row says "open", the
+covering test or run has not passed yet, and the item stands in ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A key in the CAM is refreshed after a sweep. The engine rereads only the bucket, misses the key there and
+       learns it a second time, so after a move the DA hits two entries with different destinations.
+     - serious
+     - Every learn request carries its lookup's hit location. A CAM hit is refreshed or moved in place after its
+       key is compared again. Only misses and way hits use the bucket read-modify-write.
+     - bench run ``cam_overflow``
+   * - DR-2
+     - Software writes a 64-bit way as two 32-bit words ten cycles apart, and a learn between them leaves a valid
+       static entry whose key is neither.
+     - serious
+     - MAC and CAM entries are reached only through holding registers and a command that the learn engine runs
+       as one read-modify-write or one CAM write.
+     - bench run ``commands``
+   * - DR-3
+     - A three-cycle read-modify-write serves 26 M requests/s against 39 Mpps, so under 16,384 new sources the
+       queue never empties and the sweep is never granted.
+     - serious
+     - Two read-modify-writes of different buckets overlap. A miss that saw a full bucket and CAM is dropped at
+       E7 without port 0. An overdue sweep step beats learning.
+     - bench run ``sweep_load``
+   * - DR-4
+     - A stale label maps to an attachment-circuit context and is forwarded past split horizon, and an AC index
+       of 600 is truncated into another VSI's context.
+     - serious
+     - The ingress word carries a kind bit checked against the descriptor's flag, and both indexes are range
+       checked. Frames marked at E2 and frames with a group SA are dropped with their own reasons and never
+       learned.
+     - bench run ``context_checks``
+   * - DR-5
+     - ``presetn`` pulses while the core holds the acknowledge of a write, and every later access takes the
+       acknowledge of the one before.
+     - serious
+     - The request, held values and acknowledge path are cleared only by the core reset. After ``presetn`` the
+       bus state machine holds ``apb_pready`` low until request and acknowledge are both low.
+     - bench run ``resets``
+   * - DR-6
+     - Leaf trees routed on met1 to met3 hold about half of the clock wire, so the trunk share cannot reach 90%.
+     - serious
+     - Every clock net that drives a clock buffer or clock gate is a trunk net, with the met4 to met5 range and
+       double width and spacing before global routing.
+     - rule script after global and detailed routing (open: routing not run yet)
+   * - DR-7
+     - In their unturned orientation, every macro has met4 pins on reserved tracks at any x offset.
+     - serious
+     - Every macro is turned by 90°, with its x chosen so that no reserved track crosses its met4 pin bands.
+     - pin-access check at the floorplan, trial route of the macro pins
+   * - DR-8
+     - The bucket address reaches three edges of every MAC macro.
+     - minor
+     - The address budget counts these branches.
+     - placed timing of the bucket address paths
+   * - DR-9
+     - The read-data budget left out setup, the bypass mux and macro skew, and the pins' 27.6 fF load limit.
+     - minor
+     - The budget is 4.0 ns, and the read data registers sit within 100 µm of the pins.
+     - placed timing of the macro read paths; electrical check on ``dout`` (open: needs a routed block)
+   * - DR-10
+     - A new station's back-to-back frames were counted as learn drops.
+     - minor
+     - Duplicates have their own counter.
+     - bench run ``learning``
+   * - DR-11
+     - About 38 descriptor bits have no use and fail the structure check as unread inputs.
+     - minor
+     - The interface document names each unread field and its reason, and the sign-off configuration lists them.
+     - sign-off structure check (open: needs the final netlist)
+   * - clock insertion
+     - Not shown to fail. The farthest sinks are about 4.8 mm from the clock pin, and an estimate gives 3.3 to
+       4.5 ns at ss against 3.6 ns.
+     - risk
+     - A clock tree is tried on the first placement.
+     - clock report on the trial tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - ``presetn`` falls near the ``pclk`` edge at which the bus state machine loads a context write, so held
+       address bits and the request load from changing inputs, and the core writes a mixed address. A core reset
+       disturbs the unreset state machine the same way. Zero-delay simulation and timing checks cannot show it.
+     - serious
+     - Each reset reaches the ``pclk`` half of the handshake through its synchronizer and two further flops, as
+       a synchronous clear. ``apb_pready`` is low while the synchronized ``presetn`` is low.
+     - bench run ``resets`` for the behaviour; the structure of the clears is read in the netlist (open)
+   * - SR-2
+     - The macro's read data ends shortly after its next rising edge, and with 0.7 ns of skew a short read path
+       can capture the next cycle's precharge value. Liberty has no arc for it, so hold signs off clean.
+     - serious
+     - A timing script checks at every corner that macro clock arrival plus the shortest read path exceeds the
+       register's clock arrival plus hold, and delay cells or useful skew meet it.
+     - own read-hold script on the placed and routed block (open)
+   * - SR-3
+     - A queued miss for K runs after software inserted K static into the CAM and a sweep freed a way, so K is
+       learned a second time and the way copy wins over the static entry.
+     - serious
+     - Every table command discards queued learn requests for its key and those whose lookup read before the
+       command completed.
+     - bench run ``commands``
+   * - SR-4
+     - A move of K from context 1 to 2 arrives while a refresh of K from context 1 is queued, and is discarded as
+       a duplicate. K stays at the old location.
+     - serious
+     - A request is a duplicate only when its destination matches too. A later destination replaces a queued
+       one, or runs afterwards at the location of the request in execution.
+     - bench run ``collisions``
+   * - SR-5
+     - The control-word flag is stored but reaches no result, so the queue manager cannot tell whether four
+       control-word bytes follow the PW label.
+     - serious
+     - The result carries the flag in bit 30, next to the ingress kind in bit 31.
+     - bench run ``context_checks``

@@ -1,0 +1,250 @@
+Pune-LFE plan
+=============
+
+Pune-LFE is the MPLS-TP pseudowire and VPLS label forwarding engine of a 24-port GbE access switch. It sits
+between the header parser and the queue manager, resolves one frame descriptor every two core cycles and returns
+a unicast, flood or drop decision for each. It is built as one flat sky130hd block, ``lfe``, with ten SRAM macros
+and about 38,000 cells, clocked at 78.125 MHz. What you see at the ports and registers is specified in the
+interface document. This plan gives the sizes, the pipeline, the clocking, the floorplan and the margins that
+the implementation follows.
+
+Rate and latency
+----------------
+
+Twenty-four GbE ports of 64-byte frames give 24 x 1.488 = 35.7 Mpps. One frame every two cycles of 12.8 ns gives
+39.06 Mpps, which leaves 9% of headroom. Two cycles a frame let every MAC macro's read port serve a DA and an SA
+lookup per frame.
+
+A descriptor accepted at edge E0 is written into the result FIFO at E8, and the queue manager can take the
+result at E9. The latency is therefore 9 cycles without contention, which is the limit.
+
+.. list-table:: Lookup pipeline
+   :header-rows: 1
+
+   * - Edge
+     - Registered at the edge
+     - Logic in the cycle before the edge
+   * - E0
+     - descriptor in the skid register
+     - input path, 7.3 ns after the 5.1 ns input budget and uncertainty
+   * - E1
+     - ingress macro address
+     - PW label select, 20-bit subtract of ``PW_BASE``, range checks
+   * - E2
+     - ingress word
+     - macro read, data after the falling edge
+   * - E3
+     - DA bucket address in the eight MAC macros
+     - validity, kind and group-SA checks, DA key and hash, wire to the macros
+   * - E4
+     - DA bucket data, SA bucket address, DA key copies in the CAM
+     - macro read; SA hash
+   * - E5
+     - DA way and CAM compare results, SA bucket data
+     - four 49-bit tag compares beside the macros, DA CAM search
+   * - E6
+     - egress macro address, SA way and CAM results
+     - DA way and CAM merge, SA compares and CAM search
+   * - E7
+     - egress word, learn request
+     - macro read, SA merge and learn rules
+   * - E8
+     - result in the FIFO
+     - hairpin and split-horizon checks, result layout
+
+The pipeline never stalls. The intake takes a descriptor only when one of the eight result slots is free, so
+back-pressure on the result link holds the descriptor link. At most five frames are between E0 and the FIFO, so
+eight slots run at full rate with ``result_ready`` high.
+
+Memories
+--------
+
+All ten macros are ``sky130_sram_2kbyte_1rw1r_32x512_8`` behind the wrapper ``lfe_sram_512x32``. Port 1 serves the
+lookups and port 0 everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Macros
+     - Port 1
+     - Port 0
+   * - ingress context
+     - 1
+     - one read a frame at E1
+     - APB, clear
+   * - egress context
+     - 1
+     - one read a frame at E6
+     - APB, clear
+   * - MAC buckets, way *w* in macros 2\ *w* and 2\ *w* + 1
+     - 8
+     - DA read at E3, SA read at E4
+     - learning, sweep, table commands, clear
+
+A key is 58 bits, ``{VSI, MAC}``. The bucket index is nine key bits XORed with a linear hash of the other 49, so a
+way stores only those 49 as its tag, next to the destination context, age, static and valid bits. A way fills
+64 bits in two macros. The CAM catches bucket overflow with ``CAM_DEPTH`` full entries of 73 bits in flops.
+
+Port 0 of the MAC macros runs read-modify-writes. Two of different buckets overlap as read, read, write, write,
+so the learn engine serves one request every two cycles, the frame rate. A port-0 write and a port-1 read of one
+word in the same edge give undefined read data in the macro, so every port-1 read data register has a bypass
+from the registered port-0 write data.
+
+Size
+----
+
+``CAM_DEPTH`` moves the size most. Each entry costs 73 flops, a 58-bit comparator and its share of the priority
+logic, about 180 cells. It is set after the first synthesis to bring the cell count, without buffers and ties,
+nearest 38,000 within 32 to 96. The run records give the figures of that synthesis.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 12.8 ns
+     - everything but the APB slave
+   * - ``pclk``
+     - 20 ns, asynchronous
+     - APB slave and its half of the crossing
+   * - ``clk`` and ``pclk`` in scan shift
+     - 40 ns, in phase
+     - all scan flops
+
+Setup uncertainty is 0.4 ns and hold uncertainty 50 ps in both modes. Timing is signed off at ss_100C_1v60 for
+setup and at every corner for hold, with 5% OCV on cells and nets and 10% on the macros, which have only a
+typical view.
+
+The APB crossing is a four-phase request and acknowledge with two-flop synchronizers. Address, data and
+direction are held in ``pclk`` flops while the request is high, and read data is held in ``clk`` flops while the
+acknowledge is high, so both are qualified by a synchronized control. The crossings are bounded by a maximum delay
+of one period of the receiving clock.
+
+Each reset asserts asynchronously and is released through a reset synchronizer in its own domain. The ``pclk``
+half of the handshake takes both resets through a synchronizer and two further ``pclk`` flops, and uses them as
+synchronous clears. You therefore never see a ``pclk`` flop of the handshake change between clock edges, whichever
+reset falls. In scan mode the synchronizers are bypassed.
+
+Timing budget
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at ss
+     - Derivation
+   * - macro read data to register
+     - 4.0 ns
+     - half period 6.4, less clock-to-data 0.58 (typical 0.53 plus 10%), uncertainty 0.4, setup 0.3, bypass
+       mux 0.4 and macro skew 0.7
+   * - bucket address to eight macros
+     - 12.4 ns
+     - period less uncertainty, up to 3 mm of buffered wire to three edges of every macro
+   * - CAM search
+     - 12.4 ns
+     - key registered in one copy for each group of 16 entries
+   * - descriptor input to skid register
+     - 7.3 ns
+     - period less the 5.1 ns input budget and uncertainty
+   * - result register to output
+     - 6.0 ns
+     - period less the 6.4 ns output budget and uncertainty; register next to the east pins
+   * - APB input and output
+     - 10.6 ns
+     - 20 ns less the 9 ns budget and uncertainty
+
+The macros' read data pins allow 27.6 fF, about 100 µm of wire, so each read data register is placed within
+100 µm of its macro's pins. The address and mask pins carry a 0.04 ns transition limit in Liberty that no cell
+meets. The constraints set the limit that the flow can meet, and the sign-off configuration lists those pins
+with that reason.
+
+The read data register must also capture before the macro's next rising edge ends the old data. The Liberty view
+has no arc for that, so a script of the project checks at every corner that the macro's clock arrival plus the
+shortest read path exceeds the register's clock arrival plus its hold time.
+
+Floorplan
+---------
+
+The macros fill 10 x 683.1 x 416.54 = 2.85 mm². With about 0.40 mm² of cells before scan, 45% utilization gives
+7.2 mm², or 3,290 by 2,190 µm at 1.5:1. The flow computes the outline from the synthesized netlist, and the
+outline is frozen with the RTL.
+
+Every macro is turned by 90°, so that it stands 416.5 µm wide and 683.1 µm tall with its met4 pins on its west
+and east edges. Each macro's x position keeps the reserved met4 tracks clear of both of its met4 access bands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - MAC block, centre
+     - 1,990 x 1,770 µm
+     - two rows of two way pairs; a pair is two macros of one way facing across a 100 µm lookup channel, and
+       120 µm separate the pairs
+   * - band between the MAC rows
+     - 400 µm
+     - CAM, way and CAM merge, learn engine, registers
+   * - west region
+     - 650 µm wide
+     - intake by the descriptor pins, ingress context macro with its read port facing east, context logic, hash
+   * - east region
+     - 650 µm wide
+     - egress context macro with its read port facing west, decision, result FIFO by the result pins
+   * - south-west corner
+     -
+     - clock pin, APB slave and scan control by the south pins
+
+The pins sit on the edges of their logic: the descriptor on the west, the result on the east, APB, scan, clocks
+and resets on the south. Soft blockages at the mouths of the gaps between macros keep logic from filling them.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner. A trunk of strong clock buffers runs on met5 (horizontal) and met4
+(vertical) to the centre of the band, and a balanced tree on the same layers feeds taps over the band, the
+lookup channels, the port-0 gaps and the two side regions. The tree builder builds the leaf trees below the taps.
+A leaf buffer drives only sinks, so every clock net that drives a clock buffer or clock gate is a trunk net, and
+gets the met4 to met5 layer range with double width and spacing before global routing.
+
+The farthest sinks lie about 4.8 mm of wire from the clock pin, and insertion must stay at or below 3.6 ns with
+skew at or below 0.7 ns at every corner. ``pclk`` has a small tree of its own at the south-west.
+
+Power grid
+----------
+
+Met1 rails follow the rows. Met4 straps run vertically between the reserved met4 tracks and stop at the macros.
+Met5 straps run horizontally across the die, and over each macro they lie on its supply ring segments and join
+them by via4. The block is fed at its met5 pins on the west and east edges. Static drop must stay within 2.5% on
+each rail with 8 mW for each macro. The block is one level, so the whole 2.5% is its own and no share goes to a
+parent level.
+
+Manufacturability rules
+-----------------------
+
+A set-up script reads the installed kit and writes three things into the build folder: a met4 routing blockage on
+one track in four across the core outside the macros, placement padding of one site on each side of every cell
+with six or more signal pins, and the met4 to met5 layer range for clock trunk nets. After routing, a rule script
+reports wiring on reserved tracks (none allowed), the share of clock-trunk length on met4 and met5 (at least 90%),
+padding on every such cell, and any signal net on met5 (none allowed).
+
+Scan
+----
+
+Full scan uses the kit's scan flops in eight chains balanced to within one flop. Chains are stitched by location
+after global placement and start and end near the south edge. The ``pclk`` flops sit at the head of one chain,
+followed by a lockup latch. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their
+test enable.
+
+Hierarchy
+---------
+
+The block is implemented flat, as one level. Flat timing across a hierarchy therefore does not apply, and the
+static IR limit is not shared with another level.
