@@ -11,6 +11,7 @@
     "rtl/lfe_mac_table.sv",
     "rtl/lfe_cam.sv",
     "rtl/lfe_lookup.sv",
+    "rtl/lfe_learn_queue.sv",
     "rtl/lfe_learn.sv",
     "rtl/lfe_decision.sv",
     "rtl/lfe_result_fifo.sv",
@@ -20,25 +21,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.8, "target_ns": 12.8},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.8,
+      "target_ns": 12.8
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lfe_tb",
-    "files": ["tb/lfe_model.sv", "tb/lfe_tb.sv"],
+    "files": [
+      "tb/lfe_model.sv",
+      "tb/lfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/lfe_model.sv",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/lfe_func.sdc"]},
-  "goal": {"figure": "bench_throughput_mpps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/lfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mpps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

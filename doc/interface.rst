@@ -333,7 +333,9 @@ Requests for the same key are merged before they run:
 * A request whose key and destination equal those of a queued request, of a request in execution, or of one that
   completed after its own lookup read the bucket, is discarded and counted as a duplicate.
 * A request whose key equals that of a queued request but whose destination differs replaces that request's
-  destination, and is counted as a duplicate. The frame that arrived last decides the destination.
+  destination, and is counted as a duplicate. Among requests, the frame that arrived last decides the destination.
+  A frame whose lookup finds the entry already at its own context with age 0 sends no request, so a move queued
+  before it still runs, and the station's next frame moves the entry back.
 * A request whose key equals that of a request in execution or of one completed after its lookup read, with a
   different destination, is queued to run afterwards, at the way or CAM entry that the earlier request used.
 
@@ -345,7 +347,9 @@ The sweep visits every bucket and then every CAM entry in turn, one step every `
 ``CTRL.AGE`` is 1. A step adds one to the age of each valid, non-static entry that it visits, and removes the
 entry when the new age equals ``AGE_MAX``. Each removal is counted as aged. A step that falls due while an earlier
 one is still waiting makes the sweep overdue, and an overdue step is run ahead of learning, so the sweep keeps its
-interval under any learn load. A full pass takes ``(512 + CAM_DEPTH) x (SWEEP_STEP + 1)`` cycles.
+interval under any learn load. A full pass takes ``(512 + CAM_DEPTH) x (SWEEP_STEP + 1)`` cycles. The engine
+runs at most one step every two cycles, so ``SWEEP_STEP`` must be 3 or more. With a smaller value the sweep falls
+behind and takes every port-0 slot, and learning stops.
 
 Port 0 of the macros is shared in the order: table command, clear, overdue sweep step, learning, sweep step. Two
 read-modify-writes of different buckets overlap. A request for a bucket that is already being changed waits.
@@ -463,7 +467,7 @@ read-only registers are ignored without error. Bits not listed read 0. No regist
    * - 0x0054
      - duplicates
    * - 0x0058
-     - lookups with a multiple hit, DA and SA alike
+     - lookups with a multiple hit, DA and SA alike; frames dropped for reasons 1 to 5 make no lookup
    * - 0x005C
      - entries removed by the sweep
 
@@ -526,7 +530,8 @@ Resets
 ``rst_n`` and ``presetn`` assert asynchronously and are released through a synchronizer in their own domain.
 
 A core reset alone (``rst_n``) empties the MAC table, the CAM and both context tables, and returns every register
-and counter to its reset value. Frames in flight are lost without a result, and the learn queue is emptied.
+and counter to its reset value. Frames in flight and results not yet taken are lost, and the learn queue is
+emptied. Every way and CAM entry reads 0 once the clear is done.
 ``desc_ready`` and ``result_valid`` are low during the reset. After the release, the block writes 0 to all 512
 words of every table, which takes about 520 cycles, and then raises ``desc_ready``. ``STATUS`` cannot be read in
 that time, because APB accesses to the core complete at once with ``apb_pslverr`` while the core is in reset or

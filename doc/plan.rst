@@ -86,8 +86,11 @@ A key is 58 bits, ``{VSI, MAC}``. The bucket index is nine key bits XORed with a
 way stores only those 49 as its tag, next to the destination context, age, static and valid bits. A way fills
 64 bits in two macros. The CAM catches bucket overflow with ``CAM_DEPTH`` full entries of 73 bits in flops.
 
-Port 0 of the MAC macros runs read-modify-writes. Two of different buckets overlap as read, read, write, write,
-so the learn engine serves one request every two cycles, the frame rate. A port-0 write and a port-1 read of one
+Port 0 of the MAC macros runs read-modify-writes. A request reads its bucket at one edge, gets the data at the
+next, decides in the cycle after and writes at the fourth edge. Port 0 alternates reads and writes, so two
+read-modify-writes of different buckets are in flight, and the learn engine serves one request every two cycles,
+the frame rate. The write registers drive the eight macros straight from flops, because the address and data
+wires need the whole cycle. A request for a bucket that is in flight waits. A port-0 write and a port-1 read of one
 word in the same edge give undefined read data in the macro, so every port-1 read data register has a bypass
 from the registered port-0 write data.
 

@@ -1,0 +1,17 @@
+// Clock gate wrapper
+
+module lfe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clock
+);
+
+  sky130_fd_sc_hd__sdlclkp_2 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clock)
+  );
+
+endmodule
