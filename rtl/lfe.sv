@@ -1,6 +1,6 @@
 // Label forwarding engine
 module lfe #(
-  parameter int CAM_DEPTH = 64
+  parameter int CAM_DEPTH = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,
