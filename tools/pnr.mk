@@ -1,0 +1,102 @@
+# Layout steps
+
+# Runner
+# Every stage runs in one session of four threads, so that runs repeat.
+PNR := laypnr -exit -threads 4 -no_splash
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+PNR_DIR ?= $(BUILD)
+export PNR_DIR
+
+# Messages of a constraint that matches nothing
+UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
+
+# Run stage $(1), whose input is $(2)
+# The stage scripts find their inputs and outputs by stage name under $(PNR_DIR). A stage fails when its
+# session fails or when a constraint matched nothing.
+define run_layout_stage
+@test -f flow/$(1).tcl || { echo "layout: no stage script flow/$(1).tcl" >&2; exit 1; }
+@mkdir -p $(PNR_DIR)/$(1)
+$(PNR) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/$(1)/stage.log
+@if grep -E "$(UNMATCHED)" $(PNR_DIR)/$(1)/stage.log; then echo "layout: $(1) has constraints that match nothing" >&2; exit 1; fi
+endef
+
+# Run check script $(1) with the settings in $(2)
+define run_layout_check
+$(2) $(PNR) $(1)
+endef
+
+# Draw DEF $(1) as picture $(2)
+define draw_layout
+@mkdir -p $(@D)
+PICTURE_MACRO_LEF=$(PNR_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+	PICTURE_CELLS_ONLY=1 $(PICTURE) scripts/layout_picture.tcl
+endef
+
+# Set-up from the kit
+$(PNR_DIR)/kit/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/kit.tcl flow/settings.tcl PDK_ROOT=$(PDK_ROOT)
+
+$(PNR_DIR)/kit/done: $(PNR_DIR)/kit/inputs.sha256
+	$(call run_layout_stage,kit,)
+	touch $@
+
+$(PNR_DIR)/rules/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/rules.tcl flow/settings.tcl PDK_ROOT=$(PDK_ROOT)
+
+$(PNR_DIR)/rules/done: $(PNR_DIR)/rules/inputs.sha256
+	$(call run_layout_stage,rules,)
+	touch $@
+
+$(PNR_DIR)/floorplan/inputs.sha256: $(PNR_DIR)/kit/done $(PNR_DIR)/rules/done
+
+# Macro pin access at the floorplan
+$(PNR_DIR)/floorplan/pin_access.ok: $(PNR_DIR)/floorplan/lfe.odb scripts/check_pin_access.tcl flow/pin_access.tcl
+	$(call run_layout_check,scripts/check_pin_access.tcl,CHECK_DESIGN=$<) 2>&1 | tee $(@D)/pin_access.log
+	touch $@
+
+# Power grid
+$(PNR_DIR)/pdn/inputs.sha256: $(PNR_DIR)/floorplan/pin_access.ok FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/floorplan/lfe.odb
+
+$(PNR_DIR)/pdn/lfe.odb: $(PNR_DIR)/pdn/inputs.sha256
+	$(call run_layout_stage,pdn,$(PNR_DIR)/floorplan/lfe.odb)
+
+# Placement starts from the power grid
+place_input := $(PNR_DIR)/pdn/lfe.odb
+
+# Checks of the placed design
+$(PNR_DIR)/place/floorplan_check.ok: $(PNR_DIR)/place/lfe.odb scripts/check_floorplan.tcl flow/pin_access.tcl flow/scan.tcl
+	$(call run_layout_check,scripts/check_floorplan.tcl,CHECK_DESIGN=$<) 2>&1 | tee $(@D)/floorplan_check.log
+	touch $@
+
+$(PNR_DIR)/cts/clock_report.ok: $(PNR_DIR)/cts/lfe.odb scripts/clock_report.tcl
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=slow) 2>&1 | tee $(@D)/clock_report_slow.log
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=fast) 2>&1 | tee $(@D)/clock_report_fast.log
+	touch $@
+
+# Bad inputs that the checks must refuse
+.PHONY: layout-check-cases
+layout-check-cases: $(PNR_DIR)/kit/done $(PNR_DIR)/rules/done
+	@for case in tests/cases/pin_access_*.def; do \
+		for check in check_pin_access check_floorplan; do \
+			echo "layout: $$case must fail scripts/$$check.tcl"; \
+			if CHECK_DESIGN=$$case $(PNR) scripts/$$check.tcl; then \
+				echo "layout: $$case passed scripts/$$check.tcl" >&2; exit 1; \
+			fi; \
+		done; \
+	done
+	@echo "layout: every bad case was refused"
+
+# Pictures
+$(PNR_DIR)/pictures/%.png: $(PNR_DIR)/%/lfe.def scripts/layout_picture.tcl
+	$(call draw_layout,$<,$@)
+
+.PHONY: pdn check-pin-access check-floorplan clock-report layout-pictures
+pdn: $(PNR_DIR)/pdn/lfe.odb
+check-pin-access: $(PNR_DIR)/floorplan/pin_access.ok
+check-floorplan: $(PNR_DIR)/place/floorplan_check.ok
+clock-report: $(PNR_DIR)/cts/clock_report.ok
+layout-pictures: $(PNR_DIR)/pictures/floorplan.png $(PNR_DIR)/pictures/place.png $(PNR_DIR)/pictures/cts.png
