@@ -1,0 +1,98 @@
+# Pune-LFE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+BUILD := build/lfe
+CAM_DEPTH ?= 96
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAMP := scripts/stamp
+
+include tools/tools.mk
+-include tools/pnr.mk
+-include tools/sim.mk
+
+.PHONY: all synth equivalence early floorplan place cts route_trial FORCE
+
+all: synth equivalence route_trial
+
+# Synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ $(RTL) constraints/lfe_func.sdc $(SYNTHESIS_INPUTS) \
+		CAM_DEPTH=$(CAM_DEPTH) PDK_ROOT=$(PDK_ROOT) "TOOL=$(SYNTHESIS_VERSION)"
+
+$(BUILD)/synth/lfe.v: $(BUILD)/synth/inputs.sha256
+	$(call run_synthesis,$(@D))
+
+synth: $(BUILD)/synth/lfe.v
+
+# Equivalence of a netlist with the RTL
+# Give EQUIV_NETLIST and EQUIV_FOLDER to prove a netlist of a later stage.
+EQUIV_NETLIST ?= $(BUILD)/synth/lfe.v
+EQUIV_FOLDER ?= $(BUILD)/equivalence
+
+$(EQUIV_FOLDER).sha256: $(EQUIV_NETLIST) $(BUILD)/synth/lfe.v FORCE
+	@$(STAMP) $@ $(EQUIV_NETLIST) $(BUILD)/synth/lfe.v $(RTL) $(EQUIVALENCE_INPUTS) \
+		CAM_DEPTH=$(CAM_DEPTH) PDK_ROOT=$(PDK_ROOT) "TOOL=$(EQUIVALENCE_VERSION)"
+
+$(EQUIV_FOLDER)/verdict: $(EQUIV_FOLDER).sha256
+	$(call prove_equal,$(EQUIV_NETLIST),$(EQUIV_FOLDER))
+
+equivalence: $(EQUIV_FOLDER)/verdict
+
+# Early sign-off of constraints and taps
+# Give EARLY_INPUT a DEF of a placed stage; the synthesized netlist is the default.
+EARLY_INPUT ?= $(BUILD)/synth/lfe.v
+
+early: $(EARLY_INPUT)
+	signoff run signoff/lfe.toml --early $(EARLY_INPUT)
+
+# Layout stages
+# Each stage runs flow/STAGE.tcl through run_layout_stage of tools/pnr.mk and writes $(BUILD)/STAGE/lfe.odb. A
+# stage reads the output of the stage before, unless tools/pnr.mk names another input (place_input, say) for a
+# step of its own in between. Flow files that are no step script count as inputs of every stage.
+ifndef run_layout_stage
+run_layout_stage = $(error tools/pnr.mk defines no run_layout_stage)
+endif
+FLOW_STEPS := kit rules floorplan pdn place cts route_trial
+FLOW_COMMON = $(filter-out $(FLOW_STEPS:%=flow/%.tcl),$(wildcard flow/*))
+floorplan_input ?= $(BUILD)/synth/lfe.v
+place_input ?= $(BUILD)/floorplan/lfe.odb
+cts_input ?= $(BUILD)/place/lfe.odb
+route_trial_input ?= $(BUILD)/cts/lfe.odb
+
+define layout_stage
+$(BUILD)/$(1)/inputs.sha256: $$($(1)_input) FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ flow/$(1).tcl $$(FLOW_COMMON) $$($(1)_input) constraints/lfe_func.sdc constraints/lfe_scan_shift.sdc
+
+$(BUILD)/$(1)/lfe.odb: $(BUILD)/$(1)/inputs.sha256
+	$$(call run_layout_stage,$(1),$$($(1)_input))
+
+$(1): $(BUILD)/$(1)/lfe.odb
+endef
+
+$(foreach stage,floorplan place cts route_trial,$(eval $(call layout_stage,$(stage))))
+
+FORCE:
+
+# Continuous integration
+# The function checks need only the sources. The layout part runs the flow through placement, proves the placed
+# netlist equal to the RTL, runs early sign-off on the placed design, holds it to the floorplan and scan targets,
+# and runs the four-state check.
+.PHONY: ci ci-function ci-layout place-equivalence place-early
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/lfe.toml --only lock,design,bench --out build/signoff/ci-function
+
+place-equivalence: $(BUILD)/place/lfe.odb
+	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/place/lfe.v EQUIV_FOLDER=$(BUILD)/equivalence_place
+
+place-early: $(BUILD)/place/lfe.odb
+	signoff run signoff/lfe.toml --early $(BUILD)/place/lfe.def
+
+ci-layout: check-floorplan place-equivalence place-early layout-check-cases xprop xprop-selftest

@@ -1,0 +1,107 @@
+# Layout settings by stage
+
+# Read a setting from the environment
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design
+set design lfe
+set build_dir [setting_from_env PNR_DIR build/lfe]
+set netlist [setting_from_env PNR_NETLIST build/lfe/synth/lfe.v]
+set sdc_file [setting_from_env PNR_SDC constraints/lfe_func.sdc]
+set rules_dir $build_dir/rules
+set kit_dir $build_dir/kit
+set picture_dir $build_dir/pictures
+
+# Name a stage's database or DEF
+proc stage_file {stage extension} {
+    global build_dir
+    file mkdir $build_dir/$stage
+    return $build_dir/$stage/lfe.$extension
+}
+
+# Kit
+set kit_root $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit_root/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit_root/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
+set macro_kit_lef $kit_root/sky130_sram_macros/lef/$macro_master.lef
+set macro_kit_lib $kit_root/sky130_sram_macros/lib/${macro_master}_TT_1p8V_25C.lib
+set macro_lef $kit_dir/$macro_master.lef
+set macro_lib $kit_dir/$macro_master.lib
+set site unithd
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master sky130_fd_sc_hd__conb_1
+set dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+
+# Supplies
+set power_net VPWR
+set ground_net VGND
+set macro_power_pin vccd1
+set macro_ground_pin vssd1
+
+# Manufacturability rules
+set reserved_layer met4
+set reserved_every 4
+set reserved_phase 0
+set padding_min_signal_pins 6
+set padding_sites 1
+set trunk_layers met4-met5
+set trunk_ndr clock_trunk
+set trunk_ndr_factors {met4 2 met5 1}
+
+# Floorplan
+set utilization 0.45
+set aspect_width_to_height 1.5
+set core_margin {11.04 10.88}
+set tap_distance 14
+set macro_halo 4.0
+set lookup_channel 100.0
+set pair_gap 120.0
+set row_band 400.0
+set context_read_space 120.0
+set macro_search_window 3.68
+set gcell_pitch 6.9
+set gcell_edge_overhang 0.8
+set mouth_depth_in 20.0
+set mouth_depth_out 10.0
+
+# Pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_pitch_side 2.04
+set pin_pitch_south 2.76
+set clock_corner_offset 20.0
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_groups 15
+set strap5_width 3.2
+set strap5_pitch 68.0
+set strap5_spacing 3.2
+set trunk_gap 24.0
+
+# Placement
+set place_density 0.45
+set repair_slew_margin 10
+set repair_cap_margin 10
+
+# Clock tree trial
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.7
+set clock_max_insertion 3.6
+set clock_sink_cluster 20
+set clock_sink_diameter 60
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met4-met5
+set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}

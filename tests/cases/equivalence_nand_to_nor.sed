@@ -1,0 +1,2 @@
+# Bad netlist for the equivalence check: the first two-input NAND becomes a NOR
+0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /
