@@ -38,3 +38,24 @@ xprop-selftest:
 	! grep -q '^XPROP PASS' build/sim/xprop_bad.log
 	grep -q 'XPROP FAIL' build/sim/xprop_bad.log
 	echo "xprop check fails on a run without reset, as it must"
+
+# scan shift through every chain of a netlist, SCAN_NETLIST=file
+SCAN_NETLIST ?= build/lfe/final/lfe.v
+
+.PHONY: scan-shift
+scan-shift: $(SCAN_NETLIST)
+	mkdir -p build/sim
+	$(SIM) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 > build/sim/scan_shift.log 2>&1 || true
+	grep '^SCAN' build/sim/scan_shift.log
+	grep -q '^SCAN PASS' build/sim/scan_shift.log
+
+# the same check on the bad case: a netlist with one chain cut must fail
+.PHONY: scan-shift-selftest
+scan-shift-selftest: $(SCAN_NETLIST)
+	mkdir -p build/sim
+	sed -f tests/cases/scan_chain_cut.sed $(SCAN_NETLIST) > build/sim/scan_cut.v
+	$(SIM) $(SIM_MODELS) build/sim/scan_cut.v tests/scan_shift_tb.sv --top scan_shift_tb --seed 1 > build/sim/scan_cut.log 2>&1 || true
+	grep '^SCAN' build/sim/scan_cut.log
+	! grep -q '^SCAN PASS' build/sim/scan_cut.log
+	grep -q 'SCAN FAIL' build/sim/scan_cut.log
+	echo "scan shift check fails on a cut chain, as it must"
