@@ -55,7 +55,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=learning",
+      "+test=cam_overflow",
+      "+test=commands",
+      "+test=sweep_load",
+      "+test=context_checks",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=forwarding",
+      "+test=collisions",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
