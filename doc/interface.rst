@@ -348,8 +348,8 @@ The sweep visits every bucket and then every CAM entry in turn, one step every `
 entry when the new age equals ``AGE_MAX``. Each removal is counted as aged. A step that falls due while an earlier
 one is still waiting makes the sweep overdue, and an overdue step is run ahead of learning, so the sweep keeps its
 interval under any learn load. A full pass takes ``(512 + CAM_DEPTH) x (SWEEP_STEP + 1)`` cycles. The engine
-runs at most one step every two cycles, so ``SWEEP_STEP`` must be 3 or more. With a smaller value the sweep falls
-behind and takes every port-0 slot, and learning stops.
+runs at most one step every two cycles, so ``SWEEP_STEP`` values below 3 act as 3. Steps then come at most every
+four cycles, and learning keeps every other port-0 slot.
 
 Port 0 of the macros is shared in the order: table command, clear, overdue sweep step, learning, sweep step. Two
 read-modify-writes of different buckets overlap. A request for a bucket that is already being changed waits.

@@ -125,6 +125,7 @@ module lfe_learn #(
 
   // Sweep
   logic [15:0]  sweep_timer;
+  logic [15:0]  sweep_interval;
   logic         sweep_tick;
   logic [1:0]   sweep_due;
   logic [9:0]   sweep_pointer;
@@ -312,7 +313,10 @@ module lfe_learn #(
   assign clearing = clear_active | clear_write;
 
   // Time the sweep steps
-  assign sweep_tick = age_enable & ~clear_active & (sweep_timer >= sweep_step);
+  // The engine runs at most one step every two cycles, so steps come no closer than four cycles apart, which
+  // leaves learning every other port-0 slot.
+  assign sweep_interval = (sweep_step < 16'd3) ? 16'd3 : sweep_step;
+  assign sweep_tick = age_enable & ~clear_active & (sweep_timer >= sweep_interval);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

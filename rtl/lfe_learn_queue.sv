@@ -280,9 +280,11 @@ module lfe_learn_queue (
   end
 
   // Present the head
-  // The head is held while an arriving request merges into it, so that the new destination is not lost.
+  // The head is held while an arriving request changes its destination, so that the new destination is not
+  // lost. An arrival with the same destination is a plain duplicate and never holds it, because a station that
+  // sends at full rate would otherwise hold its own request back until it stops.
   assign head_ready = (count != 4'd0) & entry_valid[head] & (entry_follow[head] == FOLLOW_NONE)
-                    & ~(learn_valid & arrival_match[head]);
+                    & ~(learn_valid & arrival_match[head] & (entry_destination[head] != learn_destination));
   assign head_key = entry_key[head];
   assign head_destination = entry_destination[head];
   assign head_in_cam = entry_in_cam[head];
