@@ -111,7 +111,8 @@ Second review
      - serious
      - Each reset reaches the ``pclk`` half of the handshake through its synchronizer and two further flops, as
        a synchronous clear. ``apb_pready`` is low while the synchronized ``presetn`` is low.
-     - bench run ``resets`` for the behaviour; the structure of the clears is read in the netlist (open)
+     - bench run ``resets`` for the behaviour, and the APB clear check (``make check-apb-clears``), which
+       fails when a ``pclk`` flop of the handshake has an asynchronous reset
    * - SR-2
      - The macro's read data ends shortly after its next rising edge, and with 0.7 ns of skew a short read path
        can capture the next cycle's precharge value. Liberty has no arc for it, so hold signs off clean.
