@@ -1,8 +1,12 @@
 # Layout steps
 
 # Runner
-# Every stage runs in one session of four threads, so that runs repeat.
-PNR := laypnr -exit -threads 4 -no_splash
+# Every stage runs in one session with a fixed thread count, so that runs repeat. Routing
+# takes eight threads, the other stages and the checks four.
+PNR_THREADS := 4
+PNR_THREADS_route := 8
+pnr_session = laypnr -exit -threads $(or $(PNR_THREADS_$(1)),$(PNR_THREADS)) -no_splash
+PNR := $(call pnr_session,)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 PNR_DIR ?= $(BUILD)
 export PNR_DIR
@@ -16,7 +20,7 @@ UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing)
 define run_layout_stage
 @test -f flow/$(1).tcl || { echo "layout: no stage script flow/$(1).tcl" >&2; exit 1; }
 @mkdir -p $(PNR_DIR)/$(1)
-$(PNR) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/$(1)/stage.log
+$(call pnr_session,$(1)) flow/$(1).tcl 2>&1 | tee $(PNR_DIR)/$(1)/stage.log
 @if grep -E "$(UNMATCHED)" $(PNR_DIR)/$(1)/stage.log; then echo "layout: $(1) has constraints that match nothing" >&2; exit 1; fi
 endef
 
@@ -77,6 +81,33 @@ $(PNR_DIR)/cts/clock_report.ok: $(PNR_DIR)/cts/lfe.odb scripts/clock_report.tcl
 	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=fast) 2>&1 | tee $(@D)/clock_report_fast.log
 	touch $@
 
+# Checks of the routed design
+$(PNR_DIR)/final/clock_report.ok: $(PNR_DIR)/final/lfe.odb scripts/clock_report.tcl
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=slow) 2>&1 | tee $(@D)/clock_report_slow.log
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=fast) 2>&1 | tee $(@D)/clock_report_fast.log
+	touch $@
+
+$(PNR_DIR)/final/rules_check.ok: $(PNR_DIR)/final/lfe.odb scripts/check_rules.tcl
+	$(call run_layout_check,scripts/check_rules.tcl,CHECK_DESIGN=$<) 2>&1 | tee $(@D)/rules_check.log
+	touch $@
+
+$(PNR_DIR)/final/read_hold.ok: $(PNR_DIR)/final/lfe.odb scripts/check_macro_read_hold.tcl
+	$(call run_layout_check,scripts/check_macro_read_hold.tcl,CHECK_DESIGN=$< CHECK_CORNER=slow) 2>&1 | tee $(@D)/read_hold_slow.log
+	$(call run_layout_check,scripts/check_macro_read_hold.tcl,CHECK_DESIGN=$< CHECK_CORNER=fast) 2>&1 | tee $(@D)/read_hold_fast.log
+	touch $@
+
+# Bad inputs that the routed checks must refuse
+.PHONY: routed-check-cases
+routed-check-cases: $(PNR_DIR)/final/lfe.odb
+	@echo "layout: tests/cases/rules_shifted_tracks.tcl must fail scripts/check_rules.tcl"
+	@if CHECK_DESIGN=$< CHECK_RULES_SETTINGS=tests/cases/rules_shifted_tracks.tcl $(PNR) scripts/check_rules.tcl; then \
+		echo "layout: the bad case passed scripts/check_rules.tcl" >&2; exit 1; fi
+	@echo "layout: tests/cases/read_hold_late_registers.sdc must fail scripts/check_macro_read_hold.tcl"
+	@if CHECK_DESIGN=$< CHECK_CORNER=fast CHECK_EXTRA_SDC=tests/cases/read_hold_late_registers.sdc \
+		$(PNR) scripts/check_macro_read_hold.tcl; then \
+		echo "layout: the bad case passed scripts/check_macro_read_hold.tcl" >&2; exit 1; fi
+	@echo "layout: every bad routed case was refused"
+
 # Bad inputs that the checks must refuse
 .PHONY: layout-check-cases
 layout-check-cases: $(PNR_DIR)/kit/done $(PNR_DIR)/rules/done
@@ -94,9 +125,18 @@ layout-check-cases: $(PNR_DIR)/kit/done $(PNR_DIR)/rules/done
 $(PNR_DIR)/pictures/%.png: $(PNR_DIR)/%/lfe.def scripts/layout_picture.tcl
 	$(call draw_layout,$<,$@)
 
-.PHONY: pdn check-pin-access check-floorplan clock-report layout-pictures
+# Small routed picture for the README
+$(PNR_DIR)/pictures/final.png: $(PNR_DIR)/final/lfe.def scripts/layout_picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_MACRO_LEF=$(PNR_DIR)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef PICTURE_DEF=$< PICTURE_PNG=$@ \
+		PICTURE_RESOLUTION=5.0 $(PICTURE) scripts/layout_picture.tcl
+
+.PHONY: pdn check-pin-access check-floorplan clock-report check-rules check-read-hold layout-pictures
 pdn: $(PNR_DIR)/pdn/lfe.odb
 check-pin-access: $(PNR_DIR)/floorplan/pin_access.ok
 check-floorplan: $(PNR_DIR)/place/floorplan_check.ok
-clock-report: $(PNR_DIR)/cts/clock_report.ok
-layout-pictures: $(PNR_DIR)/pictures/floorplan.png $(PNR_DIR)/pictures/place.png $(PNR_DIR)/pictures/cts.png
+clock-report: $(PNR_DIR)/cts/clock_report.ok $(PNR_DIR)/final/clock_report.ok
+check-rules: $(PNR_DIR)/final/rules_check.ok
+check-read-hold: $(PNR_DIR)/final/read_hold.ok
+layout-pictures: $(PNR_DIR)/pictures/floorplan.png $(PNR_DIR)/pictures/place.png $(PNR_DIR)/pictures/cts.png \
+	$(PNR_DIR)/pictures/final.png

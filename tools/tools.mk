@@ -55,3 +55,11 @@ endef
 # Tool-named alias of the equivalence target
 .PHONY: eqcheck
 eqcheck: equivalence
+
+# Fail at once when a tool of the flow is missing
+.PHONY: tools-present
+tools-present:
+	@for command in signoff gatesyn laypnr poppy eqcheck openroad klayout; do \
+		command -v $$command > /dev/null 2>&1 || { echo "tools: $$command is not installed" >&2; exit 1; }; \
+	done
+	@echo "tools: every tool of the flow is installed"
