@@ -14,7 +14,7 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include tools/sim.mk
 
-.PHONY: all synth equivalence early floorplan place cts route_trial FORCE
+.PHONY: all synth equivalence early floorplan place cts route_trial route final FORCE
 
 all: synth equivalence route_trial
 
@@ -57,12 +57,14 @@ early: $(EARLY_INPUT)
 ifndef run_layout_stage
 run_layout_stage = $(error tools/pnr.mk defines no run_layout_stage)
 endif
-FLOW_STEPS := kit rules floorplan pdn place cts route_trial
+FLOW_STEPS := kit rules floorplan pdn place cts route_trial route final
 FLOW_COMMON = $(filter-out $(FLOW_STEPS:%=flow/%.tcl),$(wildcard flow/*))
 floorplan_input ?= $(BUILD)/synth/lfe.v
 place_input ?= $(BUILD)/floorplan/lfe.odb
 cts_input ?= $(BUILD)/place/lfe.odb
 route_trial_input ?= $(BUILD)/cts/lfe.odb
+route_input ?= $(BUILD)/cts/lfe.odb
+final_input ?= $(BUILD)/route/lfe.odb
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_input) FORCE
@@ -75,7 +77,18 @@ $(BUILD)/$(1)/lfe.odb: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/lfe.odb
 endef
 
-$(foreach stage,floorplan place cts route_trial,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts route_trial route final,$(eval $(call layout_stage,$(stage))))
+
+# GDS of the routed block
+# The cells and the macro are merged from the kit's own layouts.
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+GDS_LEFS := $(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef,$(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+GDS_CELLS := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds,$(KIT_LIBS)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+
+$(BUILD)/final/lfe.gds: $(BUILD)/final/lfe.odb scripts/stream_gds.py
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD)/final/lfe.def $(GDS_LEFS) $(GDS_CELLS) lfe $@
+
+final: $(BUILD)/final/lfe.gds
 
 FORCE:
 
@@ -84,10 +97,10 @@ FORCE:
 # netlist equal to the RTL, runs early sign-off on the placed design, holds it to the floorplan and scan targets,
 # and runs the four-state check.
 .PHONY: ci ci-function ci-layout place-equivalence place-early
-ci: ci-function ci-layout
+ci: tools-present ci-function ci-layout
 
 ci-function:
-	signoff run signoff/lfe.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/lfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 place-equivalence: $(BUILD)/place/lfe.odb
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/place/lfe.v EQUIV_FOLDER=$(BUILD)/equivalence_place
@@ -95,4 +108,19 @@ place-equivalence: $(BUILD)/place/lfe.odb
 place-early: $(BUILD)/place/lfe.odb
 	signoff run signoff/lfe.toml --early $(BUILD)/place/lfe.def
 
-ci-layout: check-floorplan place-equivalence place-early layout-check-cases xprop xprop-selftest
+ci-layout: check-floorplan place-equivalence place-early layout-check-cases check-apb-clears xprop xprop-selftest scan-shift-place
+
+# APB handshake clears in a netlist, and the bad case that must fail
+APB_NETLIST ?= $(BUILD)/place/lfe.v
+
+.PHONY: check-apb-clears
+check-apb-clears: $(APB_NETLIST)
+	tclsh scripts/check_apb_clears.tcl $(APB_NETLIST)
+	sed -f tests/cases/apb_clear_async_request.sed $(APB_NETLIST) > $(BUILD)/apb_clear_bad.v
+	! tclsh scripts/check_apb_clears.tcl $(BUILD)/apb_clear_bad.v
+	@echo "apb clears: the bad case was refused"
+
+# Scan shift through the chains of the placed netlist
+.PHONY: scan-shift-place
+scan-shift-place: $(BUILD)/place/lfe.odb
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD)/place/lfe.v

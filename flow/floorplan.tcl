@@ -213,11 +213,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $tap_distance
 
 # Block the reserved tracks outside the macros
+# The tracks stay free over the whole die, the margin around the core included, because
+# the chip's buses cross the block from edge to edge.
 set layer [$tech findLayer $reserved_layer]
 set half [expr {[dict get $tracks width] / 2}]
-set core [$block getCoreArea]
+set die [$block getDieArea]
 set blockages 0
-foreach x [reserved_xs_between $tracks [$core xMin] [$core xMax]] {
+foreach x [reserved_xs_between $tracks [expr {[$die xMin] + $half}] [expr {[$die xMax] - $half}]] {
     set cuts {}
     foreach inst $macros {
         set box [$inst getBBox]
@@ -225,7 +227,7 @@ foreach x [reserved_xs_between $tracks [$core xMin] [$core xMax]] {
             lappend cuts [list [$box yMin] [$box yMax]]
         }
     }
-    set y [$core yMin]
+    set y [$die yMin]
     foreach cut [lsort -integer -index 0 $cuts] {
         lassign $cut bottom top
         if {$bottom > $y} {
@@ -234,8 +236,8 @@ foreach x [reserved_xs_between $tracks [$core xMin] [$core xMax]] {
         }
         set y [expr {max($y, $top)}]
     }
-    if {$y < [$core yMax]} {
-        odb::dbObstruction_create $block $layer [expr {$x - $half}] $y [expr {$x + $half}] [$core yMax]
+    if {$y < [$die yMax]} {
+        odb::dbObstruction_create $block $layer [expr {$x - $half}] $y [expr {$x + $half}] [$die yMax]
         incr blockages
     }
 }

@@ -22,6 +22,78 @@ scan_swap
 global_connect
 write_db $build_dir/place/scan_swap.odb
 
+# Keep each macro's read data registers beside its read pins
+# A read leaves half a cycle and the pins drive about 100 um of wire, so the registers of
+# each read port are held in a strip along the macro edge that carries the port's pins.
+set core [$block getCoreArea]
+set halo [ord::microns_to_dbu $macro_halo]
+set strip [ord::microns_to_dbu $read_register_strip]
+set held 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach port {0 1} {
+        set registers {}
+        set pin_x 0
+        set pins 0
+        foreach iterm [$inst getITerms] {
+            if {![regexp "^dout$port\\\[" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            incr pin_x $x
+            incr pins
+            set nets [list [$iterm getNet]]
+            for {set depth 0} {$depth < 3 && [llength $nets] > 0} {incr depth} {
+                set next {}
+                foreach net $nets {
+                    foreach load [$net getITerms] {
+                        set cell [$load getInst]
+                        if {![$load isInputSignal] || [[$cell getMaster] isBlock]} {
+                            continue
+                        }
+                        if {[$cell findITerm CLK] ne "NULL" && [$cell findITerm Q] ne "NULL"} {
+                            lappend registers $cell
+                            continue
+                        }
+                        foreach output [$cell getITerms] {
+                            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                                lappend next [$output getNet]
+                            }
+                        }
+                    }
+                }
+                set nets $next
+            }
+        }
+        if {$pins == 0 || [llength $registers] == 0} {
+            continue
+        }
+        if {$pin_x / $pins < $centre_x} {
+            set x0 [expr {max([$core xMin], [$box xMin] - $halo - $strip)}]
+            set x1 [expr {[$box xMin] - $halo}]
+        } else {
+            set x0 [expr {[$box xMax] + $halo}]
+            set x1 [expr {min([$core xMax], [$box xMax] + $halo + $strip)}]
+        }
+        set name "read_[string map {\\ "" . _ \[ _ \] _} [$inst getName]]_$port"
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region $x0 [$box yMin] $x1 [$box yMax]
+        set group [odb::dbGroup_create $region $name]
+        foreach register [lsort -unique $registers] {
+            if {[$register getGroup] eq "NULL"} {
+                $group addInst $register
+                incr held
+            }
+        }
+    }
+}
+puts "place: $held read data registers held beside their macros"
+
 # Place the cells
 global_placement -timing_driven -routability_driven -density $place_density
 write_db $build_dir/place/global.odb
@@ -31,8 +103,9 @@ scan_stitch pclk sky130_fd_sc_hd__dlxtn_1
 global_connect
 
 # Repair slew, load and fanout, then legalize
+# The scan enable is held at 0 in functional timing, and is buffered all the same.
 estimate_parasitics -placement
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin -case_ports
 detailed_placement
 improve_placement
 global_connect

@@ -89,19 +89,40 @@ set strap5_spacing 3.2
 set trunk_gap 24.0
 
 # Placement
-set place_density 0.45
+set place_density 0.30
+set read_register_strip 40.0
 set repair_slew_margin 10
 set repair_cap_margin 10
 
-# Clock tree trial
+# Clock tree
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set clock_trunk_step 700.0
+set clock_branch_levels 1
+set clock_columns 8
+set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_loads 32
+set clock_gate_span 250.0
+set clock_macro_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_1
+set read_hold_margin 0.05
 set clock_max_skew 0.7
 set clock_max_insertion 3.6
 set clock_sink_cluster 20
 set clock_sink_diameter 60
+set repair_setup_margin 0.0
+set repair_hold_margin 0.1
 
 # Routing
 set signal_layers met1-met4
 set clock_layers met4-met5
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set trunk_share_min 90.0
+set met5_cover_margin 30.0
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set detail_route_seconds 1500
+set repair_route_rounds 3
+set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules

@@ -21,9 +21,7 @@ read_db $design_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met4
-estimate_parasitics -placement
+source flow/parasitics.tcl
 
 # Measure every register and macro clock pin of each clock
 set failures 0

@@ -3,11 +3,12 @@ design = "design.json"
 
 [vars]
 def = "build/lfe/final/lfe.def"
+gds = "build/lfe/final/lfe.gds"
 
 [files]
 synth = "build/lfe/synth/lfe.v"
 def = "$def"
-gds = "build/lfe/final/lfe.gds"
+gds = "$gds"
 
 # The layout was made with a run-time copy of the macro's LEF that adds antenna gate areas to its inputs
 [[macro]]
