@@ -570,6 +570,29 @@ package lfe_bench_pkg;
       else m.cam[loc - 4].age = e[19:16];
     endtask
 
+    // Compare the entry word of a way or CAM entry whose key the model knows
+    task automatic check_entry_word(int loc, int b);
+      bit [31:0] unused;
+      bit [31:0] e;
+      bit [31:0] want;
+      key_t k;
+      bit err;
+      apb(1, A_CMD, loc < 4 ? cmd_word(OP_READ_WAY, loc, b) : cmd_word(OP_READ_CAM, 0, loc - 4), unused, err);
+      if (err) fail($sformatf("read command of %s ends with apb_pslverr", loc_text(loc, b)));
+      rd(A_HOLD_ENTRY, e);
+      if (loc < 4) begin
+        k = m.way_key(b, loc);
+        want = {m.ways[b][loc].valid, 6'b0, m.ways[b][loc].stat, 4'b0, m.ways[b][loc].age, 7'b0, m.ways[b][loc].dest};
+      end else begin
+        k = m.cam[loc - 4].key;
+        want = {m.cam[loc - 4].valid, 6'b0, m.cam[loc - 4].stat, 4'b0, m.cam[loc - 4].age, 7'b0, m.cam[loc - 4].dest};
+      end
+      if (!want[31]) want = 0;
+      if ((want[31] && e != want) || e[31] != want[31])
+        fail($sformatf("entry %s reads %08h, expected %08h", loc_text(loc, b), e, want));
+      m.set_hold(k, e[31], e[24], e[19:16], e[8:0]);
+    endtask
+
     function string loc_text(int loc, int b);
       if (loc < 4) return $sformatf("bucket %0d way %0d", b, loc);
       return $sformatf("CAM %0d", loc - 4);
@@ -606,6 +629,21 @@ package lfe_bench_pkg;
     task automatic delete_key(key_t k, output bit [31:0] status);
       set_hold(k, 0, 0, 0, 0);
       command(OP_DELETE, 0, 0, status);
+    endtask
+
+    // Write one way or CAM entry by command, followed by the model
+    task automatic write_way(key_t k, int way, int b, bit stat, bit [3:0] age, bit [8:0] dest, bit valid = 1);
+      bit [31:0] status;
+      set_hold(k, valid, stat, age, dest);
+      m.set_hold(k, valid, stat, age, dest);
+      command(OP_WRITE_WAY, way, b, status);
+    endtask
+
+    task automatic write_cam(key_t k, int index, bit stat, bit [3:0] age, bit [8:0] dest, bit valid = 1);
+      bit [31:0] status;
+      set_hold(k, valid, stat, age, dest);
+      m.set_hold(k, valid, stat, age, dest);
+      command(OP_WRITE_CAM, 0, index, status);
     endtask
 
     // Counters and status
@@ -1203,6 +1241,92 @@ package lfe_bench_pkg;
       send(frame(2, s, station_mac(31)));
       wait_idle();
       check_counters("after aging");
+      refresh_ages(77);
+      static_entries();
+    endtask
+
+    // Write entries of every age into the four ways of a bucket and into CAM entries, then refresh each one by a
+    // frame from its destination context. Every age must read back as 0, and age 0 must send no request.
+    task automatic refresh_ages(int b);
+      key_t wk[WAYS];
+      key_t ck[$];
+      int cam_at[$];
+      note($sformatf("refresh of every age in bucket %0d and in the CAM", b));
+      wr(A_AGE_MAX, 32'hF);
+      cam_at = '{0, 1, 4, 63, cam_depth - 1};
+      for (int w = 0; w < WAYS; w++) wk[w] = bucket_key(b, 400 + w);
+      foreach (cam_at[j]) ck.push_back(bucket_key(b + 1 + j, 500 + j));
+      for (int age = 15; age >= 0; age--) begin
+
+        // Write the entries with this age
+        for (int w = 0; w < WAYS; w++) write_way(wk[w], w, b, 0, 4'(age), 9'd1);
+        foreach (cam_at[j]) write_cam(ck[j], cam_at[j], 0, 4'(age), 9'd1);
+
+        // Send one frame of each station from its own context
+        for (int w = 0; w < WAYS; w++) send(frame(1, BROADCAST, wk[w][47:0]));
+        foreach (ck[j]) send(frame(1, BROADCAST, ck[j][47:0]));
+        wait_idle();
+
+        // Check that every age is 0
+        for (int w = 0; w < WAYS; w++) check_entry_word(w, b);
+        foreach (cam_at[j]) check_entry_word(4 + cam_at[j], 0);
+      end
+      check_counters("after refreshing every age");
+
+      // Remove the entries, so that later sweeps find none of them
+      for (int w = 0; w < WAYS; w++) write_way(wk[w], w, b, 0, 0, 0, 0);
+      foreach (cam_at[j]) write_cam(ck[j], cam_at[j], 0, 0, 0, 0);
+    endtask
+
+    // Static entries with a non-zero age, hit by bursts from another context and from their own
+    task automatic static_entries();
+      key_t sw;
+      key_t sc;
+      int b;
+      int c;
+      longint unsigned seen_before[COUNTERS];
+      longint unsigned seen_after[COUNTERS];
+      int watched[$];
+      b = 90;
+      c = cam_depth - 2;
+      note($sformatf("static entries in bucket %0d way 2 and CAM %0d", b, c));
+      sw = bucket_key(b, 600);
+      sc = bucket_key(b + 1, 601);
+      write_way(sw, 2, b, 1, 4'd5, 9'd2);
+      write_cam(sc, c, 1, 4'd9, 9'd2);
+      wait_idle();
+      settle_counters();
+      read_counters(seen_before);
+
+      // Send bursts with the static keys as SA, from other contexts and from the destination
+      for (int i = 0; i < 6; i++) begin
+        send(frame(3, BROADCAST, sw[47:0]));
+        send(frame(3, BROADCAST, sc[47:0]));
+        send(frame(200, BROADCAST, sw[47:0]));
+        send(frame(200, BROADCAST, sc[47:0]));
+      end
+      for (int i = 0; i < 4; i++) begin
+        send(frame(2, BROADCAST, sw[47:0]));
+        send(frame(2, BROADCAST, sc[47:0]));
+      end
+      wait_idle();
+
+      // Check the entries and the learning counters
+      check_entry(2, b, 1);
+      check_entry(4 + c, 0, 1);
+      read_counters(seen_after);
+      watched = '{C_LEARNED, C_MOVES, C_LEARN_DROPS, C_DUPLICATES};
+      foreach (watched[i])
+        if (seen_after[watched[i]] != seen_before[watched[i]])
+          fail($sformatf("counter %s moved from %0d to %0d on frames that hit static entries",
+                         counter_name(watched[i]), seen_before[watched[i]], seen_after[watched[i]]));
+      settle_counters();
+
+      // Forward to the static entries
+      send(frame(4, sw[47:0], station_mac(50)));
+      send(frame(201, sc[47:0], station_mac(51)));
+      wait_idle();
+      check_counters("after frames on static entries");
     endtask
 
     // cam_overflow: a bucket filled past four ways, then sweep, refresh and move
@@ -1291,6 +1415,40 @@ package lfe_bench_pkg;
       check_bucket(b, 0);
       check_cam(0);
       check_counters("after the sweep");
+      if (cam_depth > 64) upper_cam_moves(b);
+      else note($sformatf("no CAM entries from 64 on at CAM_DEPTH %0d", cam_depth));
+    endtask
+
+    // Learn stations into CAM entries from 64 on, each moved by a frame from another context a few cycles later
+    task automatic upper_cam_moves(int b);
+      key_t fill;
+      key_t mk[$];
+      int offsets[$];
+      note("learn into CAM entries 64 and above, each moved a few cycles later");
+
+      // Fill the four ways of the bucket and CAM entries 0 to 63
+      for (int i = 0; i < WAYS + 64; i++) begin
+        fill = bucket_key(b, 200 + i);
+        send(frame(3, BROADCAST, fill[47:0]), 8);
+      end
+      wait_idle();
+
+      // Learn each station on context 1 and move it to context 2 at its offset
+      offsets = '{0, 1, 2, 3, 4, 5, 6, 8, 10, 14};
+      if (offsets.size() > cam_depth - 64) offsets = offsets[0:cam_depth - 65];
+      foreach (offsets[j]) begin
+        mk.push_back(bucket_key(b, 300 + j));
+        send(frame(1, BROADCAST, mk[j][47:0]));
+        send(frame(2, BROADCAST, mk[j][47:0]), offsets[j]);
+        wait_idle();
+      end
+
+      // Check that each station is held once, at its entry, and forwards to context 2
+      check_bucket(b, 1);
+      check_cam(1);
+      foreach (mk[j]) send(frame(4, mk[j][47:0], station_mac(60)));
+      wait_idle();
+      check_counters("after moves that follow learns in the upper CAM");
     endtask
 
     // commands: table commands against learning, the sweep and their own outcomes
@@ -2220,6 +2378,65 @@ package lfe_bench_pkg;
       send(frame(0, st[300], st[0]));
       wait_idle();
       check_counters("at the end");
+      cam_priority();
+    endtask
+
+    // A distinct key in every CAM entry, then one key in pairs of entries at growing distances
+    task automatic cam_priority();
+      key_t ck[$];
+      key_t pk;
+      bit [47:0] sa;
+      int distances[$];
+      int starts[$];
+      int pairs;
+      note($sformatf("a distinct key and destination in each of the %0d CAM entries", cam_depth));
+      wr(A_CTRL, 32'h0);
+      sa = station_mac(1001);
+
+      // Give each destination context only an egress word, which is all that a unicast result reads
+      for (int i = 0; i < cam_depth; i++) begin
+        set_egress(10 + i, default_egress(10 + i, 0));
+        ck.push_back(bucket_key(i, 700 + i));
+        write_cam(ck[i], i, 0, 0, 9'(10 + i));
+      end
+      foreach (ck[i]) send(frame(1, ck[i][47:0], sa));
+      wait_idle();
+      check_counters("after lookups of every CAM entry");
+
+      // Move the station of every entry to context 2 by its SA, in place, then forward to each
+      note("move the station of every CAM entry by its SA");
+      wr(A_CTRL, 32'h1);
+      foreach (ck[i]) send(frame(2, BROADCAST, ck[i][47:0]), 8);
+      wait_idle();
+      wr(A_CTRL, 32'h0);
+      foreach (ck[i]) send(frame(1, ck[i][47:0], sa));
+      wait_idle();
+      check_counters("after moves in every CAM entry");
+
+      // Write one key into two entries, of which the lower one must decide with one multiple hit counted
+      note("one key in two CAM entries at distances 1 to 64");
+      distances = '{1, 2, 4, 8, 16, 32, 64};
+      pairs = 0;
+      foreach (distances[i]) begin
+        int d;
+        d = distances[i];
+        if (d >= cam_depth) continue;
+        starts = '{0, d - 1, d, (cam_depth - d) / 2, cam_depth - 1 - d};
+        foreach (starts[j]) begin
+          int low;
+          low = starts[j];
+          if (low < 0 || low + d >= cam_depth) continue;
+          pk = bucket_key(300 + pairs, 800 + pairs);
+          pairs++;
+          write_cam(pk, low + d, 0, 0, 9'(10 + low + d));
+          write_cam(pk, low, 0, 0, 9'(10 + low));
+          send(frame(1, pk[47:0], sa));
+          wait_drain();
+        end
+      end
+      wait_idle();
+      check_counters($sformatf("after %0d keys held in two CAM entries", pairs));
+      wr(A_CTRL, 32'h1);
     endtask
 
     // collisions: requests that meet on one key, bucket, entry or context word
