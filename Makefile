@@ -97,7 +97,11 @@ FORCE:
 # netlist equal to the RTL, runs early sign-off on the placed design, holds it to the floorplan and scan targets,
 # and runs the four-state check.
 .PHONY: ci ci-function ci-layout place-equivalence place-early
+CI_STEPS := tools-present ci-function check-floorplan place-equivalence place-early layout-check-cases \
+	check-apb-clears xprop xprop-selftest scan-shift-place
+
 ci: tools-present ci-function ci-layout
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
 	signoff run signoff/lfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -124,3 +128,17 @@ check-apb-clears: $(APB_NETLIST)
 .PHONY: scan-shift-place
 scan-shift-place: $(BUILD)/place/lfe.odb
 	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD)/place/lfe.v
+
+# Whole sign-off of the routed block, and the project's own checks of it
+# Each own check runs even when an earlier one fails, and the target fails when any of them did.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/lfe.toml || status=1; \
+	$(MAKE) --no-print-directory check-rules || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-read-hold || status=1; \
+	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD)/final/lfe.v || status=1; \
+	$(MAKE) --no-print-directory check-apb-clears APB_NETLIST=$(BUILD)/final/lfe.v || status=1; \
+	$(MAKE) --no-print-directory xprop xprop-selftest || status=1; \
+	exit $$status

@@ -59,12 +59,13 @@ First review
      - serious
      - Every clock net that drives a clock buffer or clock gate is a trunk net, with the met4 to met5 range and
        double width and spacing before global routing.
-     - rule script after global and detailed routing (open: routing not run yet)
+     - trunk share at global route (90.2%) and the rule script on the routed block (95.2%), run R19
    * - DR-7
      - In their unturned orientation, every macro has met4 pins on reserved tracks at any x offset.
      - serious
      - Every macro is turned by 90°, with its x chosen so that no reserved track crosses its met4 pin bands.
-     - pin-access check at the floorplan, trial route of the macro pins
+     - pin-access check at the floorplan, which fails on both bad floorplans in ``tests/cases/``, and the
+       trial route of the macro pins, run R4
    * - DR-8
      - The bucket address reaches three edges of every MAC macro.
      - minor
@@ -74,7 +75,7 @@ First review
      - The read-data budget left out setup, the bypass mux and macro skew, and the pins' 27.6 fF load limit.
      - minor
      - The budget is 4.0 ns, and the read data registers sit within 100 µm of the pins.
-     - placed timing of the macro read paths; electrical check on ``dout`` (open: needs a routed block)
+     - routed timing of the macro read paths and the capacitance check of the whole sign-off run, run R20
    * - DR-10
      - A new station's back-to-back frames were counted as learn drops.
      - minor
@@ -84,13 +85,14 @@ First review
      - About 38 descriptor bits have no use and fail the structure check as unread inputs.
      - minor
      - The interface document names each unread field and its reason, and the sign-off configuration lists them.
-     - sign-off structure check (open: needs the final netlist)
+     - sign-off structure check on the final netlist, run R20
    * - clock insertion
-     - Not shown to fail. The farthest sinks are about 4.8 mm from the clock pin, and an estimate gives 3.3 to
-       4.5 ns at ss against 3.6 ns.
-     - risk
-     - A clock tree is tried on the first placement.
-     - clock report on the trial tree
+     - The farthest sinks are about 4.8 mm from the clock pin, and an estimate gave 3.3 to 4.5 ns at ss against
+       3.6 ns. The trial tree reached 3.69 ns, and the routed block 6.41 ns with 2.12 ns of skew.
+     - serious
+     - Not fixed yet. The trunk nets route longer than estimated on met4 and met5, and ten or eleven cells
+       stand between the pin and a flop.
+     - clock report on the trial tree (R7) and on the routed block (R19); open
 
 Second review
 -------------
@@ -119,7 +121,8 @@ Second review
      - serious
      - A timing script checks at every corner that macro clock arrival plus the shortest read path exceeds the
        register's clock arrival plus hold, and delay cells or useful skew meet it.
-     - own read-hold script on the placed and routed block (open)
+     - macro read hold script on the routed block, worst margin +0.047 ns at the fast corner, run R19; it fails
+       with the late-register constraints in ``tests/cases/``
    * - SR-3
      - A queued miss for K runs after software inserted K static into the CAM and a sweep freed a way, so K is
        learned a second time and the way copy wins over the static entry.
