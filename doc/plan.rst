@@ -211,14 +211,23 @@ and resets on the south. Soft blockages at the mouths of the gaps between macros
 Clock tree
 ----------
 
-The clock enters at the south-west corner. A trunk of strong clock buffers runs on met5 (horizontal) and met4
-(vertical) to the centre of the band, and a balanced tree on the same layers feeds taps over the band, the
-lookup channels, the port-0 gaps and the two side regions. The tree builder builds the leaf trees below the taps.
-A leaf buffer drives only sinks, so every clock net that drives a clock buffer or clock gate is a trunk net, and
-gets the met4 to met5 layer range with double width and spacing before global routing.
+The clock enters at the south-west corner. A trunk of five ``clkinv_16`` cells runs up the west edge on met4 and
+east along the band on met5 to its centre, halves once, and feeds eight column taps of equal load count in the
+band. The tree builder builds the leaf trees below the taps. Inverters replace buffers in the trunk because at ss
+a ``clkbuf_16`` drives like about 1 kΩ. Clock gates are copied into groups of at most 32 loads within 250 µm, and
+each copy stands as a leaf cell, so that no gate roots a tree of its own across the CAM. A leaf buffer drives
+only sinks, so every clock net that drives a clock buffer or clock gate is a trunk net, and gets the met4 to met5
+layer range before global routing. On met4 the trunk takes double width and spacing. On met5 it keeps the
+layer's own 1.6 µm width and spacing, which is already wider than doubled met4. Doubled met5 needs more than the
+two met5 tracks that a gcell has between the power straps, and pushed trunk runs down to met3.
 
 The farthest sinks lie about 4.8 mm of wire from the clock pin, and insertion must stay at or below 3.6 ns with
-skew at or below 0.7 ns at every corner. ``pclk`` has a small tree of its own at the south-west.
+skew at or below 0.7 ns at every corner. ``pclk`` has a small tree of its own at the south-west. The routed block
+of the run records does not meet the insertion and skew limits yet.
+
+Each macro clock pin has a ``clkdlybuf4s50_1`` in front of it, and the macro's port gates hang on the same leaf
+net as the gate of its read registers. The read registers stand in strips within 40 µm of the read pins. Together
+these keep the read data alive past the capture edge, which the read-hold script checks at every corner.
 
 Power grid
 ----------
@@ -245,6 +254,13 @@ Full scan uses the kit's scan flops in eight chains balanced to within one flop.
 after global placement and start and end near the south edge. The ``pclk`` flops sit at the head of one chain,
 followed by a lockup latch. No chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` as their
 test enable.
+
+RTL status
+----------
+
+The RTL is not frozen. The whole sign-off run calls for one more change: the two context macros share one
+port-0 read register in the register block, so their read data crosses the die in half a cycle. Each needs a
+read register of its own beside it. The outline follows the synthesized netlist until the freeze.
 
 Hierarchy
 ---------
