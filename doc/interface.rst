@@ -535,7 +535,9 @@ emptied. Every way and CAM entry reads 0 once the clear is done.
 ``desc_ready`` and ``result_valid`` are low during the reset. After the release, the block writes 0 to all 512
 words of every table, which takes about 520 cycles, and then raises ``desc_ready``. ``STATUS`` cannot be read in
 that time, because APB accesses to the core complete at once with ``apb_pslverr`` while the core is in reset or
-clearing. An access that was waiting for the core when the reset came completes with ``apb_pslverr`` too.
+clearing. The core reports itself ready through a synchronizer 16 cycles before the clear ends, so an access
+that starts in those last cycles waits for the clear to end and then runs normally. An access that was waiting
+for the core when the reset came completes with ``apb_pslverr`` too.
 
 An APB reset alone (``presetn``) abandons the access in progress, and ``apb_pready`` is low while ``presetn`` is
 low. A table access or command that the core had already started is completed in the core. Before the next access
