@@ -63,4 +63,6 @@ Causes, as read from the reports:
 The run took 72 minutes on eight threads, 56 of them in the DRC deck. It recorded its figures in
 ``runs/signoff.csv``: 35,915 synthesized cells, a core of 7.2838 mm² in a die of 7.4049 mm², 761,860 µm² of
 cells and 151.44 mW on the workload run (an estimate, with 8 mW a macro). The project's own checks of R19 (rule script, clock report, read
-hold) are in `r06_clock_route.rst <r06_clock_route.rst>`_.
+hold) are in `r06_clock_route.rst <r06_clock_route.rst>`_. On the final netlist of R19 the scan shift check
+found all eight chains shifting, 1,555 and 1,554 cycles long, and the APB clear check passed. The scan shift
+check simulates without delays, so it says nothing of the scan-shift hold misses above.
