@@ -18,3 +18,19 @@ proc repair_routed {rounds setup_margin hold_margin slew_margin cap_margin extra
 proc estimate_like_extraction {extraction_rules} {
     set_extraction_rules_file $extraction_rules
 }
+
+# Keep nets to a range of routing layers in the routers and repairs
+proc hold_net_layers {layers net_names} {
+    set_net_routing -layers $layers $net_names
+}
+
+# Count the faults of the routed wiring: opens, shorts and the like
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
+
+# Route in detail without the router's own antenna cure
+# That cure bridges a wire over the next layer up, which takes signal wires onto met5 beside the trunks.
+proc route_without_antenna_cure {args} {
+    detailed_route {*}$args -skip_antennas
+}
