@@ -6,6 +6,7 @@ read_lef $macro_lef
 read_liberty $slow_lib
 read_liberty $macro_lib
 read_db [stage_file route odb]
+set_extraction_cut_resistance
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -88,15 +89,99 @@ foreach inst [$block getInsts] {
 }
 puts "clock balance: $removed fill cells taken out"
 
+# Take balance buffers of the tree stage out of the late regions
+# The tree stage balanced the regions on estimates, and some regions that it padded come out latest once routed:
+# those beside the macros, whose clock wires go round them. Every region could come down to its arrival less its
+# balance buffers, so the latest of these floors is the target. A late region loses the buffers next to its
+# inverter while it lies more than the overshoot setting above the target. A balance buffer behind a slow branch
+# edge takes up to 0.6 ns at ss, so a region that lost buffers gets none back below.
+global_route -start_incremental
+proc balance_chain {inverter} {
+    set chain {}
+    set input [$inverter findITerm A]
+    while {1} {
+        set driver [net_driver [$input getNet]]
+        if {$driver eq "" || ![string match clock_balance_* [[$driver getInst] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        set delay [expr {[get_property [get_pins "[$buffer getName]/X"] arrival_max_rise]
+            - [get_property [get_pins "[$buffer getName]/A"] arrival_max_rise]}]
+        lappend chain [list $buffer $delay]
+        set input [$buffer findITerm A]
+    }
+    return $chain
+}
+set chains {}
+set floors {}
+foreach region $regions {
+    lassign $region inverter mean
+    set floor $mean
+    lappend chains [balance_chain $inverter]
+    foreach link [lindex $chains end] {
+        set floor [expr {$floor - [lindex $link 1]}]
+    }
+    lappend floors $floor
+}
+set target [tcl::mathfunc::max {*}$floors]
+set order [lsort -real -decreasing -indices [lmap region $regions {lindex $region 1}]]
+foreach index [lrange $order 0 4] {
+    lassign [lindex $regions $index] inverter mean
+    puts [format "clock balance: late region %s at %.3f ns, %d balance buffers, floor %.3f ns" [$inverter getName] \
+        $mean [llength [lindex $chains $index]] [lindex $floors $index]]
+}
+set removed_buffers 0
+set kept_regions {}
+set lowered {}
+foreach region $regions chain $chains {
+    lassign $region inverter mean
+    set before $mean
+    foreach link $chain {
+        lassign $link buffer delay
+        if {$mean - $target <= $clock_balance_overshoot} {
+            break
+        }
+        set input_net [[$buffer findITerm A] getNet]
+        set output_net [[$buffer findITerm X] getNet]
+        $buffer setDoNotTouch 0
+        foreach load [$output_net getITerms] {
+            if {[$load isInputSignal]} {
+                set load_inst [$load getInst]
+                set held [$load_inst isDoNotTouch]
+                $load_inst setDoNotTouch 0
+                $load disconnect
+                $load connect $input_net
+                $load_inst setDoNotTouch $held
+            }
+        }
+        foreach net [list $input_net $output_net] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        set mean [expr {$mean - $delay}]
+        incr removed_buffers
+    }
+    lappend kept_regions [list $inverter $mean]
+    if {$mean < $before} {
+        lappend lowered [$inverter getName]
+    }
+}
+set regions $kept_regions
+set latest [tcl::mathfunc::max {*}[lmap region $regions {lindex $region 1}]]
+puts [format "clock balance: %d balance buffers taken out, target %.3f ns, latest region now about %.3f ns" \
+    $removed_buffers $target $latest]
+
 # Put balance buffers ahead of the early regions
 # A region gets as many buffers as fit between its mean arrival and the latest region's, with a small overshoot
 # allowed.
-global_route -start_incremental
 set added {}
 foreach region $regions {
     lassign $region inverter mean
     set count [expr {int(floor(($latest + $clock_balance_overshoot - $mean) / $clock_balance_step))}]
-    if {$count == 0} {
+    if {$count == 0 || [$inverter getName] in $lowered} {
         continue
     }
     unset_dont_touch [get_cells [$inverter getName]]
@@ -131,7 +216,7 @@ set_dont_touch $added
 global_connect
 set trunks [apply_clock_trunk_rule]
 foreach net $trunks {
-    set_net_routing -layers $trunk_layers [$net getName]
+    hold_net_layers $trunk_layers [$net getName]
 }
 global_route -end_incremental
 

@@ -9,6 +9,7 @@ read_liberty -corner slow $macro_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $macro_lib
 read_db [stage_file place odb]
+set_extraction_cut_resistance
 read_sdc $sdc_file
 source $rules_dir/padding.tcl
 source $rules_dir/clock_trunk.tcl
@@ -294,7 +295,7 @@ set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set rise [expr {$centre_y - $core_y0}]
 set run [expr {$centre_x - $pin_x}]
 set steps [expr {max(1, int(ceil(($rise + abs($run)) / $clock_trunk_step)))}]
-if {($steps + 1 + [llength $clock_branch_depths]) % 2 == 1} {
+if {($steps + 1 + [llength $clock_branch_depths] + [llength $clock_feed_depths]) % 2 == 1} {
     incr steps
 }
 set step_length [expr {($rise + abs($run)) / $steps}]
@@ -317,7 +318,10 @@ puts [format "cts: trunk of %d inverters over %.0f um to the centre at %.1f %.1f
 # Branch the trunk down to the regions
 # Each branch level drives the cells of the next one within its part of the die. Every branch
 # cell is an inverter. The cells of a level named in the pull setting move that share of the way
-# towards their parent, which shortens the parent's net at the cost of their own.
+# towards their parent, which shortens the parent's net at the cost of their own. A cell of a
+# level named in the feed setting takes its input from a feed inverter beside its parent, so that
+# the parent drives only short stubs and every long branch wire has a driver of its own. Without
+# feeds, a branch inverter drove up to 0.55 pF of wire to four children at 0.8 ns a stage at ss.
 set parents [list [tree_cell clock_centre $centre_x $centre_y $net $clock_trunk_inverter]]
 set parent_places [list [list $centre_x $centre_y]]
 set above 0
@@ -333,7 +337,16 @@ foreach depth $clock_branch_depths {
         lassign [lindex $parent_places $parent_index] parent_x parent_y
         set x [expr {$x + $pull * ($parent_x - $x)}]
         set y [expr {$y + $pull * ($parent_y - $y)}]
-        lappend nets [tree_cell clock_branch_${depth}_[llength $nets] $x $y [lindex $parents $parent_index] $master]
+        set input_net [lindex $parents $parent_index]
+        if {$depth in $clock_feed_depths} {
+            set run_x [expr {$x - $parent_x}]
+            set run_y [expr {$y - $parent_y}]
+            set run [expr {abs($run_x) + abs($run_y)}]
+            set share [expr {$run > 0 ? min(1.0, $clock_feed_offset / $run) : 0.0}]
+            set input_net [tree_cell clock_feed_${depth}_[llength $nets] [expr {$parent_x + $share * $run_x}] \
+                [expr {$parent_y + $share * $run_y}] $input_net $clock_trunk_inverter]
+        }
+        lappend nets [tree_cell clock_branch_${depth}_[llength $nets] $x $y $input_net $master]
         lappend cell_places [list $x $y]
     }
     puts "cts: [llength $nets] branch cells at depth $depth"
@@ -370,6 +383,64 @@ global_connect
 
 # Legalize the tree and keep it as laid
 detailed_placement
+
+# Give far registers a leaf cell of their own
+# Legalizing the new cells pushed a few registers out of the narrow channels beside the macros, up to 500 um from
+# the gate copy or leaf buffer that drives them, which broke the slew limit on that leaf net. Each register that
+# lies farther than twice the larger group span from its leaf cell gets a copy of that cell beside it, on the
+# same inputs.
+proc copy_far_leaf_cells {} {
+    global block leaf_gates clock_gate_span clock_leaf_span far_copies
+    set far_limit [expr {2.0 * max($clock_gate_span, $clock_leaf_span)}]
+    set added {}
+    foreach name $leaf_gates {
+        set cell [$block findInst $name]
+        set output ""
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq ""} {
+            error "cts: leaf cell $name drives nothing"
+        }
+        lassign [pin_xy $output] cell_x cell_y
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            lassign [pin_xy $load] load_x load_y
+            if {abs($load_x - $cell_x) + abs($load_y - $cell_y) <= $far_limit} {
+                continue
+            }
+            set copy_name "${name}_far_[incr far_copies]"
+            set copy [odb::dbInst_create $block [$cell getMaster] $copy_name]
+            set copy_net [odb::dbNet_create $block $copy_name]
+            $copy_net setSigType CLOCK
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+            $load disconnect
+            $load connect $copy_net
+            $copy setLocation [ord::microns_to_dbu $load_x] [ord::microns_to_dbu $load_y]
+            $copy setPlacementStatus PLACED
+            lappend leaf_gates $copy_name
+            lappend added $copy_name
+        }
+    }
+    if {[llength $added] > 0} {
+        global_connect
+        detailed_placement
+    }
+    puts "cts: [llength $added] leaf cells copied beside far registers"
+    return $added
+}
+set far_copies 0
+copy_far_leaf_cells
+
 foreach name $tree_cells {
     [$block findInst $name] setPlacementStatus FIRM
 }
@@ -724,6 +795,12 @@ repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement
 global_connect
 check_placement
+
+# Copy the leaf cells again for registers that the last legalizations moved away
+set far_cells [copy_far_leaf_cells]
+if {[llength $far_cells] > 0} {
+    set_dont_touch $far_cells
+}
 
 # Report the repaired timing
 estimate_parasitics -placement

@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 
 # Check the routed design
 check_placement
-set opens [check_wiring]
+set opens [count_wiring_faults]
 puts "final: $opens wiring faults"
 
 # Rename nets that share a name with an instance

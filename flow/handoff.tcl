@@ -57,6 +57,7 @@ puts "handoff: $removed set_driving_cell lines left out of $view_sdc"
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+set parasitics_corner $corner
 source flow/parasitics.tcl
 
 # Write the parasitics and the timing view

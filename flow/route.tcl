@@ -9,6 +9,7 @@ read_liberty -corner slow $macro_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $macro_lib
 read_db [stage_file scan_hold odb]
+set_extraction_cut_resistance
 set ::clock_tree_built 1
 read_sdc $sdc_file
 source $rules_dir/padding.tcl
@@ -69,7 +70,7 @@ proc trunk_guide_share {guide_file trunks} {
 set trunks [apply_clock_trunk_rule]
 array set is_trunk {}
 foreach net $trunks {
-    set_net_routing -layers $trunk_layers [$net getName]
+    hold_net_layers $trunk_layers [$net getName]
     set is_trunk([$net getName]) 1
 }
 puts "route: [llength $trunks] clock trunk nets on $trunk_layers"
@@ -82,7 +83,7 @@ foreach net [$block getNets] {
         lappend others [$net getName]
     }
 }
-set_net_routing -layers $signal_layers $others
+hold_net_layers $signal_layers $others
 puts "route: [llength $others] other nets on $signal_layers"
 
 # Block met5 over the macros and along their pin edges

@@ -10,12 +10,14 @@ read_liberty -corner slow $macro_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $macro_lib
 read_db [stage_file $repair_input odb]
+set_extraction_cut_resistance
 set ::clock_tree_built 1
 read_sdc $repair_sdc
 source $rules_dir/padding.tcl
 source $rules_dir/clock_trunk.tcl
 source flow/met5_covers.tcl
 set block [ord::get_db_block]
+set db [ord::get_db]
 set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met4
 set_dont_use $dont_use
@@ -77,21 +79,98 @@ set die [$block getDieArea]
 set window_margin [ord::microns_to_dbu $met5_window]
 set pitch [ord::microns_to_dbu $met5_window_pitch]
 set clearance [ord::microns_to_dbu $met5_trunk_clearance]
+set rerouted {}
 for {set pass 1} {$pass <= $met5_passes && [llength $reached] > 0} {incr pass} {
     set trunk_boxes [trunk_met5_wires $trunks]
     global_route -start_incremental
     foreach entry $reached {
         lassign $entry net x y
+        lappend rerouted [$net getName]
         set window [list [expr {max([$die xMin], $x - $window_margin)}] [expr {max([$die yMin], $y - $window_margin)}] \
             [expr {min([$die xMax], $x + $window_margin)}] [expr {min([$die yMax], $y + $window_margin)}]]
         lappend covers {*}[cover_met5_window $trunk_boxes $window $pitch $clearance]
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    detailed_route -output_drc $repair_dir/drc_met5.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+    route_without_antenna_cure -output_drc $repair_dir/drc_met5.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
         -droute_time_limit $detail_route_seconds
     set reached [signal_nets_on_met5 $trunks]
     puts "$repair_stage: [llength $reached] signal nets reach met5 after pass $pass"
+}
+
+# Cure the antennas with diodes
+# The passes above route without the router's own antenna cure, whose bridges hop onto met5. Each net that then
+# breaks the antenna rule, the routed-again nets or neighbours that made way for them, gets a diode beside each of
+# its input pins and is routed once more in the same way, for up to three rounds. A diode repair of the whole
+# block here read the global routes and added about 2,000 diodes for three nets.
+proc antenna_nets {report} {
+    check_antennas -report_file $report
+    set nets {}
+    set net ""
+    set input [open $report r]
+    while {[gets $input line] >= 0} {
+        if {[regexp {^Net: (\S+)} $line -> name]} {
+            set net $name
+        } elseif {[string match "*(VIOLATED)*" $line]} {
+            if {$net eq ""} {
+                error "routed repair: a violation in $report comes before any net"
+            }
+            lappend nets $net
+        }
+    }
+    close $input
+    return [lsort -unique $nets]
+}
+set antenna_count [expr {[llength $rerouted] > 0 ? [check_antennas] : 0}]
+puts "$repair_stage: $antenna_count antenna violations after routing [llength $rerouted] nets off met5"
+set diode_master [$db findMaster $antenna_diode]
+set diodes {}
+for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
+    set violating [antenna_nets $repair_dir/antenna_$round.rpt]
+    if {[llength $violating] == 0} {
+        error "routed repair: check_antennas counts $antenna_count violations, and its report names no net"
+    }
+    global_route -start_incremental
+    foreach name $violating {
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                lassign [[$iterm getInst] getLocation] x y
+            }
+            set diode [odb::dbInst_create $block $diode_master "${repair_stage}_diode_[llength $diodes]"]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            [$diode findITerm DIODE] connect $net
+            lappend diodes [$diode getName]
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    route_without_antenna_cure -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met5 -droute_time_limit $detail_route_seconds
+    set antenna_count [check_antennas]
+    set reached [signal_nets_on_met5 $trunks]
+    puts "$repair_stage: round $round of diodes on [llength $violating] nets, [llength $diodes] diodes in all;\
+        $antenna_count antenna violations and [llength $reached] signal nets on met5 after it"
+}
+
+# Leave what the diodes did not cure to the router's own cure
+# In a trial, one net kept its violation after three diodes at its input pin. The router's cure bridges it, on met5
+# only where the violation lies on met4, which the rule script would then show.
+if {$antenna_count > 0} {
+    detailed_route -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+        -droute_time_limit $detail_route_seconds
+    set antenna_count [check_antennas]
+    set reached [signal_nets_on_met5 $trunks]
+    puts "$repair_stage: $antenna_count antenna violations and [llength $reached] signal nets on met5 after the router's cure"
 }
 
 # Fill the rows again

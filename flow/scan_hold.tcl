@@ -9,6 +9,7 @@ read_liberty -corner slow $macro_lib
 read_liberty -corner fast $fast_lib
 read_liberty -corner fast $macro_lib
 read_db [stage_file cts odb]
+set_extraction_cut_resistance
 set ::clock_tree_built 1
 read_sdc $scan_sdc_file
 source $rules_dir/padding.tcl

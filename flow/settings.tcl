@@ -35,7 +35,29 @@ set kit_root $::env(PDK_ROOT)/sky130A/libs.ref
 set platform_lef_dir $::env(FLOW_HOME)/platforms/sky130hd/lef
 set tech_lef $platform_lef_dir/sky130_fd_sc_hd.tlef
 set cell_lef $platform_lef_dir/sky130_fd_sc_hd_merged.lef
-set extraction_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# The flow extracts with the rules and via cut resistances that sign-off extracts with. On one routed block
+# the platform's pattern rules read no slew over the limit at ss where these rules read 42 pins over, and
+# setup 0.37 ns better, so that repairs passed what sign-off failed. A session with both corners loaded
+# takes the slow corner's rules, and a check of one corner the rules of that corner.
+set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules_by_corner [dict create slow max typical nom fast min]
+set extraction_rules $extraction_rules_dir/rules.openrcx.sky130A.max.calibre
+set extraction_cut_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+proc extraction_rules_for {corner} {
+    global extraction_rules_dir extraction_rules_by_corner
+    return $extraction_rules_dir/rules.openrcx.sky130A.[dict get $extraction_rules_by_corner $corner].calibre
+}
+proc set_extraction_cut_resistance {} {
+    global extraction_cut_resistance
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} $extraction_cut_resistance {
+        set cut [$tech findLayer $layer]
+        if {$cut eq "NULL"} {
+            error "settings: no cut layer $layer in the technology"
+        }
+        $cut setResistance $ohms
+    }
+}
 set slow_lib $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 set fast_lib $kit_root/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set macro_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -110,9 +132,13 @@ set repair_cap_margin 10
 # Clock tree
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
 set clock_region_inverter sky130_fd_sc_hd__clkinv_16
-set clock_trunk_step 2500.0
+set clock_trunk_step 1300.0
 set clock_branch_depths {1 3 5 7}
-set clock_branch_pull {3 0.2}
+set clock_branch_pull {}
+# Levels whose cells each take a feed inverter beside their parent, so that a parent drives short stubs
+# and each long branch wire has a driver of its own
+set clock_feed_depths {1 3 5}
+set clock_feed_offset 15.0
 set clock_apb_region_depth 1
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_loads 10

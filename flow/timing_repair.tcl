@@ -1,12 +1,14 @@
 # Functional repair of the routed block
 # The scan shift repair adds hold buffers and routes again, so functional timing is repaired once more on the
-# extracted wires. Sign-off's extraction reads setup about 0.5 ns worse than the flow's at ss, so setup is
-# repaired with a margin.
+# extracted wires. Setup is repaired with a margin, which an earlier flow needed against its lighter extraction,
+# and which stays so that setup holds through the reroutes that follow. The scan mode port is let go, so that
+# the slew on its nets to the reset bypass muxes counts: case analysis holds it in both modes, and sign-off
+# read 1.39 ns of slew on it.
 source flow/settings.tcl
 set repair_input scan_repair
 set repair_stage timing_repair
 set repair_sdc $sdc_file
-set repair_free_ports {}
+set repair_free_ports {scan_mode}
 set repair_setup $routed_setup_margin
 set repair_hold $repair_hold_margin
 source flow/routed_repair.tcl

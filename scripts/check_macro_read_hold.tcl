@@ -24,6 +24,7 @@ if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
     puts "read hold check: extra constraints from $::env(CHECK_EXTRA_SDC)"
     read_sdc $::env(CHECK_EXTRA_SDC)
 }
+set parasitics_corner $corner
 source flow/parasitics.tcl
 set block [ord::get_db_block]
 

@@ -21,6 +21,7 @@ read_db $design_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+set parasitics_corner $corner
 source flow/parasitics.tcl
 
 # Measure every register and macro clock pin of each clock
