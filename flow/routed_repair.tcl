@@ -1,6 +1,6 @@
 # Repair of the routed block on extracted wires
-# A stage script sets repair_input, repair_stage, repair_sdc, repair_free_ports, repair_setup and repair_hold, and
-# sources this file.
+# A stage script sets repair_input, repair_stage, repair_sdc, repair_free_ports, repair_slew_ports, repair_setup
+# and repair_hold, and sources this file.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
@@ -67,6 +67,30 @@ report_check_types -max_slew -max_capacitance
 # Repair timing and limits on the extracted wires
 repair_routed $repair_route_rounds $repair_setup $repair_hold $routed_slew_margin $repair_cap_margin $extraction_rules \
     [list -bottom_routing_layer met1 -top_routing_layer met5 -droute_time_limit $detail_route_seconds]
+
+# Repair the limits once more with the held ports let go
+# Case analysis holds scan_mode in both modes, so its nets carry no transition in the repair above, and its net to a
+# reset bypass mux reached 1.39 ns of slew at sign-off. Letting it go for the whole repair made timing chase paths
+# through the bypass muxes that no mode has. So the ports named for slew alone are let go here, limits are repaired
+# on the extracted wires, the new buffers are placed and the changed nets routed, and case analysis comes back.
+if {[llength $repair_slew_ports] > 0} {
+    foreach port $repair_slew_ports {
+        unset_case_analysis [get_ports $port]
+    }
+    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    report_check_types -max_slew -max_capacitance
+    global_route -start_incremental
+    repair_limits $routed_limit_margin $routed_limit_margin
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $repair_dir/drc_limits.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
+        -droute_time_limit $detail_route_seconds
+    read_sdc $repair_sdc
+    foreach port $repair_free_ports {
+        unset_case_analysis [get_ports $port]
+    }
+}
 
 # Route again the signal nets that reach met5
 # The router hops some signal wires onto met5 for a short jog where a trunk keeps met5 open. Around each such

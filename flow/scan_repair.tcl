@@ -7,6 +7,7 @@ set repair_input clock_balance
 set repair_stage scan_repair
 set repair_sdc $scan_sdc_file
 set repair_free_ports {scan_en}
+set repair_slew_ports {}
 set repair_setup 0.0
 set repair_hold $routed_hold_margin
 source flow/routed_repair.tcl

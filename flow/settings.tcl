@@ -162,6 +162,8 @@ set repair_hold_margin 0.1
 set routed_setup_margin 0.5
 set routed_hold_margin 0.15
 set routed_slew_margin 25
+# Margin of slew and load in the last repair of limits on the routed block, in percent
+set routed_limit_margin 10
 
 # Routing
 set signal_layers met1-met4
