@@ -211,13 +211,15 @@ and resets on the south. Soft blockages at the mouths of the gaps between macros
 Clock tree
 ----------
 
-The clock enters at the south-west corner. One ``clkinv_16`` at the pin drives the trunk up the west edge and
-east to the centre of the clock loads, about 2.4 mm of wire. From there the tree branches by halves of the load
-count: the centre drives two halves, each half four taps, each tap four sub-taps and each sub-tap four regions,
-so that 128 region inverters each drive about 50 leaf cells, beside the 20 regions of the macro ports. Every branch cell is a ``clkinv_16`` placed at the
-middle of the cells it drives, except that the taps move a fifth of the way towards their half to shorten the
-halves' long nets. The six inversions from the pin to the leaves keep the rising edge. Inverters
-replace buffers because at ss a ``clkbuf_16`` drives like about 1 kΩ.
+The clock enters at the south-west corner. A ``clkinv_16`` at the pin and a second one halfway drive the trunk up
+the west edge and east to the centre of the clock loads, about 2.4 mm of wire. From there the tree branches by
+halves of the load count: the centre drives two halves, each half four taps, each tap four sub-taps and each
+sub-tap four regions, so that 128 region inverters each drive about 50 leaf cells, beside the 20 regions of the
+macro ports. Every branch cell is a ``clkinv_16`` at the middle of the cells it drives. Each half, tap and sub-tap
+takes its input from a feed inverter beside its parent, so that a parent drives only short stubs and each long
+branch wire has a driver of its own: without feeds a branch inverter drove up to 0.55 pF of wire to four children,
+at 0.8 ns a stage and 0.75 ns of slew at ss. The ten inversions from the pin to the leaves keep the rising edge.
+Inverters replace buffers because at ss a ``clkbuf_16`` drives like about 1 kΩ.
 
 The leaf cells are the clock gates and leaf buffers. Each clock gate is copied into groups of at most 10
 registers within 60 µm, so that a ``sdlclkp_4`` meets the 150 ps clock slew limit at typical, and the ungated
@@ -225,20 +227,27 @@ registers hang on ``clkbuf_8`` leaf buffers in groups of at most 16 within 80 µ
 clock early get ``clkbuf_16`` balance buffers ahead of their inverter, one for each 0.4 ns by which their mean
 arrival lies under the latest region's, judged on wire estimates that follow the extraction rules.
 
+Legalizing the tree's cells can push a register out of a narrow channel beside a macro, far from its leaf cell;
+one register moved 500 µm and broke the clock slew limit. A register more than 160 µm from its leaf cell gets a
+copy of that cell beside it.
+
 After routing, the clock balance stage measures each region's mean arrival again on the extracted wires at ss
 and puts further balance buffers ahead of the early regions, since extraction moves each region by a different
-amount.
+amount. A region that comes out later than every region could be without its balance buffers loses those
+buffers first; in the builds so far the latest region had none, so none were taken out.
 
 Every clock net that drives a clock buffer or clock gate is a trunk net, and gets the met4 to met5 layer range
 before global routing. On met4 the trunk takes double width and spacing. On met5 it keeps the layer's own
 1.6 µm width and spacing, which is already wider than doubled met4.
 
 Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. This floorplan cannot meet
-the insertion limit at ss. The trunk alone costs about 0.5 ns, and each of the five branch levels and the leaf
-gate costs 0.5 to 0.7 ns once the routed wires are extracted, because the 12,400 clock pins spread over the whole
-7.3 mm² core. The routed block of the last run reads 4.50 ns of insertion and 0.57 ns of skew at ss, and 1.88 ns
-and 0.25 ns at ff. A shorter tree needs the clock to enter nearer the middle of the loads, which the chip's
-clock spine does not offer.
+the insertion limit at ss. From the pin to a region inverter's input the clock passes nine inverters at 0.2 to
+0.5 ns each at ss, 2.8 to 3.1 ns in all, and the region inverter and the leaf gate add 0.6 to 1.1 ns, because the 12,400 clock pins spread over
+the whole 7.3 mm² core. The latest regions lie in the channels beside the macros, where one region's registers
+stand on both sides of a macro. Splitting such regions in a trial made them later, because their branch inverter
+then drove the extra wire. The routed block of run R40 reads 4.48 ns of insertion and 0.66 ns of skew at ss,
+and 1.68 ns and 0.23 ns at ff. A shorter tree needs the clock to enter nearer the middle of the
+loads, which the chip's clock spine does not offer.
 
 ``pclk`` has an inverter at its pin and one level of region inverters at the south-west. ``clkbuf_16`` delay
 buffers at its root bring its mean arrival within 0.15 ns of the core clock's, because in scan shift the tester
@@ -258,14 +267,20 @@ since a tie net carries no transition in timing and no repair would see its slew
 
 Global routing gives the trunks met4 and met5 and every other net met1 to met4. The detailed router can still
 hop a signal wire onto met5 for a short jog, so met5 is blocked in every gcell of the die that no trunk guide
-uses or borders, and any signal net that reaches met5 after a repair is routed again under a finer cover that leaves met5
-open only beside the trunks' own wires.
+uses or borders. The jogs that remained were the router's antenna cure, which bridges a met4 wire over met5. Any
+signal net that reaches met5 after a repair is routed again under a finer cover that leaves met5 open only beside
+the trunks' own wires, without that cure; each net that then breaks the antenna rule gets a diode beside each input
+pin, for up to three rounds, and the router's own cure takes what is left.
+
+The flow extracts with the rules and via cut resistances that sign-off extracts with, a two-corner session with
+the slow corner's rules. With the platform's pattern rules, which the flow used before, a routed block read no
+slew over the limit at ss where sign-off read 42 pins over, and setup 0.37 ns better.
 
 After the tree, timing is repaired on estimated wires in functional mode, and hold once more with the scan
 shift constraints. The routing stage repairs functional timing on extracted wires. The routed block is then
 repaired with the scan shift constraints, with ``scan_en`` let go so that the slew on its nets to the gate copies
-counts, and last in functional mode with a setup margin of 0.5 ns, because sign-off's extraction reads setup
-about that much worse than the flow's at ss.
+counts, and last in functional mode with a setup margin of 0.5 ns and ``scan_mode`` let go, so that the slew on
+its nets to the reset bypass muxes counts: case analysis holds it in both modes, so no other repair sees it.
 
 Power grid
 ----------
