@@ -59,7 +59,9 @@ First review
      - serious
      - Every clock net that drives a clock buffer or clock gate is a trunk net, with the met4 to met5 range and
        double width and spacing before global routing.
-     - trunk share at global route (90.2%) and the rule script on the routed block (95.2%), run R19
+     - trunk share at global route (90.2%) and the rule script on the routed block (95.2%), run R19; in R40 the
+       routed block holds 91.7%, while the guides at global route read 87.0%, which the routing stage reports
+       as a miss and routes on
    * - DR-7
      - In their unturned orientation, every macro has met4 pins on reserved tracks at any x offset.
      - serious
@@ -91,10 +93,10 @@ First review
        3.6 ns. The trial tree reached 3.69 ns, and the routed block 6.41 ns with 2.12 ns of skew.
      - serious
      - The tree was rebuilt by halves of the load count with small gate copies and balanced again on extracted
-       wires after routing. Skew came to 0.57 ns at ss and 0.25 ns at ff. Insertion stays at 4.50 ns at ss
-       (1.88 ns at ff), since six inverters and a gate from a corner pin to 12,400 clock pins do not fit in
-       3.6 ns at ss.
-     - clock report on the routed block of each run, last R32; insertion at ss open
+       wires after routing, and each long branch wire got a feed inverter of its own. Skew came to 0.66 ns at ss
+       and 0.23 ns at ff. Insertion stays at 4.48 ns at ss (1.68 ns at ff), since nine inverters, a region
+       inverter and a gate from a corner pin to 12,400 clock pins do not fit in 3.6 ns at ss.
+     - clock report on the routed block of each run, last R40; insertion at ss open
 
 Second review
 -------------
@@ -123,7 +125,7 @@ Second review
      - serious
      - A timing script checks at every corner that macro clock arrival plus the shortest read path exceeds the
        register's clock arrival plus hold, and delay cells or useful skew meet it.
-     - macro read hold script on the routed block, worst margin +0.023 ns at the fast corner, run R32; it fails
+     - macro read hold script on the routed block, worst margin +0.023 ns at the fast corner, run R40; it fails
        with the late-register constraints in ``tests/cases/``
    * - SR-3
      - A queued miss for K runs after software inserted K static into the CAM and a sweep freed a way, so K is

@@ -179,6 +179,86 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 0
      - 35,996 cells, 51.4%
      - `r10_signoff.rst`_
+   * - R33
+     - working tree on e3907d4
+     - sign-off's extraction in the flow, fed clock branches
+     - +0.515
+     - 0
+     - +0.147
+     - 0
+     - \-
+     - \-
+     - `r11_extraction_tree.rst`_
+   * - R34, R35
+     - working tree on e3907d4
+     - wide regions split (dropped); balance buffers taken out of late regions (none taken)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r11_extraction_tree.rst`_
+   * - R36
+     - working tree on e3907d4
+     - leaf cells copied beside far registers
+     - +0.391
+     - 0
+     - +0.142
+     - 0
+     - \-
+     - \-
+     - `r11_extraction_tree.rst`_
+   * - R37
+     - working tree on e3907d4
+     - scan shift repair with diode rounds
+     - \-
+     - \-
+     - +0.15 (flow)
+     - 0
+     - 0 (router)
+     - \-
+     - `r11_extraction_tree.rst`_
+   * - R38
+     - 3ee0f67
+     - ``scan_mode`` let go for the whole repair
+     - -0.775
+     - -8.227
+     - +0.142
+     - 0
+     - \-
+     - \-
+     - `r11_extraction_tree.rst`_
+   * - R39
+     - working tree on 3ee0f67
+     - a last repair of limits with ``scan_mode`` let go
+     - +0.40 (flow)
+     - 0
+     - +0.15 (flow)
+     - 0
+     - 0 (router)
+     - \-
+     - `r11_extraction_tree.rst`_
+   * - R40
+     - 1497af6
+     - whole sign-off
+     - +0.395
+     - 0
+     - +0.142 (both modes)
+     - 0
+     - 0
+     - 35,986 cells, 51.5%
+     - `r12_signoff.rst`_
+   * - R41
+     - working tree on 9aceb06
+     - feed inverters for the regions too (dropped)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `r11_extraction_tree.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -190,3 +270,5 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r08_clock_tree.rst: r08_clock_tree.rst
 .. _r09_routed_repairs.rst: r09_routed_repairs.rst
 .. _r10_signoff.rst: r10_signoff.rst
+.. _r11_extraction_tree.rst: r11_extraction_tree.rst
+.. _r12_signoff.rst: r12_signoff.rst

@@ -1,10 +1,11 @@
-R33 to R39: sign-off's extraction in the flow, feed inverters in the clock tree, and the last slews
+R33 to R41: sign-off's extraction in the flow, feed inverters in the clock tree, and the last slews
 ==============================================================================================
 
 R32 left the slew part of ``electrical`` open at sign-off, with 66 pins over the 0.75 ns limit at ss, four signal
 nets on met5 and 4.50 ns of clock insertion at ss. R33 to R39 are trial builds in folders of their own, each
 judged with ``signoff run --only`` and the project's own scripts. R33 to R37 built the working tree on commit
-e3907d4; R38 is commit 3ee0f67 and R39 a trial of the change that became commit 1497af6.
+e3907d4; R38 is commit 3ee0f67 and R39 a trial of the change that became commit 1497af6. R40 is the whole sign-off
+run of commit 1497af6 (``r12_signoff.rst``), and R41 a trial on it.
 
 The causes
 ----------
@@ -71,3 +72,7 @@ Builds
      - on R38's scan shift block: the last step found 5 slew misses, the ``scan_mode`` net among them at
        1.34 ns, and put 20 buffers on 13 nets; the flow then read no pin over the slew limit, setup +0.40 ns
        and hold +0.15 ns, no signal net on met5 and no antenna violation
+   * - R41
+     - a feed inverter for the region inverters too (depth 7), with a third trunk inverter to keep the edge
+     - the latest region came out at 4.68 ns mean arrival against 4.28 ns in R40, since the extra stages cost
+       more than the lighter sub-tap nets saved; stopped after the clock balance stage and dropped
