@@ -1676,6 +1676,56 @@ package lfe_bench_pkg;
       check_counters("after commands during learning");
       sweep_clean();
 
+      // A learn request that meets its queued twin merges with it and takes no second queue entry
+      // An insert by key runs for about CAM_DEPTH + 8 cycles with no learn request in execution, so the requests of
+      // eight new stations wait in the learn queue of eight entries. Each station's second frame finds its own
+      // request queued, so it is discarded and counted as a duplicate, and no request finds the queue full.
+      note("eight new stations twice each while an insert by key runs");
+      k = bucket_key(311, 700);
+      set_hold(k, 1, 1, 0, 9'd200);
+      m.set_hold(k, 1, 1, 0, 9'd200);
+      lk.delete();
+      for (int i = 0; i < 8; i++) lk.push_back(skey(1, station_mac(700 + i)));
+      settle_counters();
+      read_counters(cnt_a);
+      m.track = 0;
+      fork
+        timed_command(OP_INSERT, 0, 0, status);
+        begin
+          cycles(20);
+          for (int pass = 0; pass < 2; pass++)
+            for (int i = 0; i < 8; i++) send(frame(1, BROADCAST, station_mac(700 + i)));
+          wait_sent();
+        end
+      join
+      wait_idle();
+      m.track = 1;
+      note($sformatf("insert status %08h, command from %0.1f to %0.1f ns", status, cmd_t0, cmd_t1));
+      read_counters(cnt_b);
+      note($sformatf("learned %0d, learn drops %0d, duplicates %0d", cnt_b[C_LEARNED] - cnt_a[C_LEARNED],
+                     cnt_b[C_LEARN_DROPS] - cnt_a[C_LEARN_DROPS], cnt_b[C_DUPLICATES] - cnt_a[C_DUPLICATES]));
+      if (cnt_b[C_DUPLICATES] - cnt_a[C_DUPLICATES] != 8)
+        fail($sformatf("%0d duplicates for eight stations sent twice while queued, expected 8",
+                       cnt_b[C_DUPLICATES] - cnt_a[C_DUPLICATES]));
+      if (cnt_b[C_LEARN_DROPS] != cnt_a[C_LEARN_DROPS])
+        fail($sformatf("%0d learn drops with eight requests in a queue of eight",
+                       cnt_b[C_LEARN_DROPS] - cnt_a[C_LEARN_DROPS]));
+      if (cnt_b[C_LEARNED] - cnt_a[C_LEARNED] != 8)
+        fail($sformatf("%0d stations learned of eight", cnt_b[C_LEARNED] - cnt_a[C_LEARNED]));
+      foreach (lk[i]) begin
+        count_copies(lk[i], copies, e);
+        if (copies != 1)
+          fail($sformatf("station key %015h is held %0d times, last entry %08h; expected once", lk[i], copies, e));
+        resync_bucket(int'(bucket_of(lk[i])));
+      end
+      resync_bucket(311);
+      resync_cam();
+      for (int i = C_LEARNED; i < COUNTERS; i++) begin
+        m.lo[i] = cnt_b[i];
+        m.hi[i] = cnt_b[i];
+      end
+      sweep_clean();
+
       // Insert and delete by key report the bucket of the specified hash
       note("insert, read back and delete random keys");
       for (int i = 0; i < 12; i++) begin
