@@ -279,8 +279,10 @@ slew over the limit at ss where sign-off read 42 pins over, and setup 0.37 ns be
 After the tree, timing is repaired on estimated wires in functional mode, and hold once more with the scan
 shift constraints. The routing stage repairs functional timing on extracted wires. The routed block is then
 repaired with the scan shift constraints, with ``scan_en`` let go so that the slew on its nets to the gate copies
-counts, and last in functional mode with a setup margin of 0.5 ns and ``scan_mode`` let go, so that the slew on
-its nets to the reset bypass muxes counts: case analysis holds it in both modes, so no other repair sees it.
+counts, and last in functional mode with a setup margin of 0.5 ns. That stage ends with one more repair of slew
+and load, with a 10% margin, for which ``scan_mode`` alone is let go: case analysis holds it in both modes, so no
+other repair sees the slew on its nets to the reset bypass muxes. Letting it go for the whole functional repair
+made timing chase paths through the bypass muxes that no mode has (run R38).
 
 Power grid
 ----------

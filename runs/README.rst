@@ -259,6 +259,16 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r11_extraction_tree.rst`_
+   * - R42
+     - 6580140
+     - bench, coverage, mutants and gate simulation with the queue merge check
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r12_signoff.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst

@@ -1,5 +1,5 @@
-R40: the whole sign-off run of commit 1497af6
-=============================================
+R40 and R42: the whole sign-off run of commit 1497af6, and the bench with a queue merge check
+===============================================================================================
 
 R40 ran ``signoff run signoff/lfe.toml -j 8 --record`` on the routed block that ``make final`` built from a clean
 ``build/lfe`` at commit 1497af6, with the pending list of commit 9aceb06, which holds only the clock insertion row.
@@ -83,5 +83,45 @@ Open and weak
   rests on more capacitance than sign-off's fast extraction reads; sign-off's hold at ff is +0.142 ns.
 - The clock balance stage's removal of balance buffers took out none in any build, since the latest region never
   had one.
-- The surviving mutants are those of R32: three of the whole draw and one of the control draw. No new test for
-  them was written in this run.
+- Three mutants of the whole draw survive; see R42 below for why no port-level test reaches them.
+
+R42: the bench with the queue merge check
+-----------------------------------------
+
+The ``commands`` run now sends eight new stations twice each while an insert by key holds the learn engine, and
+checks eight duplicates, no learn drop and eight learned entries. The control mutant that bypasses the queue's key
+compare (``rtl/lfe_learn_queue.sv`` line 116) survived every run before. A copy of the RTL with that mutant, run by
+hand in the simulator, reads no duplicate and eight learn drops there, and the run fails.
+
+``signoff run signoff/lfe.toml --only bench,coverage,mutants,gatesim -j 8`` on commit 6580140, 22 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 49 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   PASS  mutants      2 of 2 items passed, 1310 s
+           note: survivor 3 (all): rtl/lfe_learn.sv:615: 'active_op == OP_WRITE_CAM' stuck at 1, in the logic of
+                 u_learn.command_state_next
+           note: survivor 8 (all): rtl/lfe_reset_sync.sv:14: u_apb.u_core_reset_sync.first_stage stuck at 1
+           note: survivor 22 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of
+                 u_learn.u_queue.recent_destination
+   PASS  gatesim      24 of 24 items passed, 1330 s
+   SIGNOFF PARTIAL lfe (not signed off): 4 passed; not run: ...
+
+Mutants: 27 of 30 of the whole draw (one more proved equivalent) and 20 of 20 of the control draw are caught.
+Coverage stays at 99.3% of lines and 98.4% of branches. The three survivors, as read from the RTL and the
+interface document; no test was written for them:
+
+- Survivor 3 forces the command engine's check for ``OP`` 4 true in the state that waits for the slots to drain.
+  The register block refuses ``OP`` 0 and 7 with ``apb_pslverr`` and starts no command for them, so the engine
+  only ever sees ``OP`` 1 to 6, for which the forced check leads to the same next state. The mutant is equivalent
+  in the block, though not in the learn engine alone.
+- Survivor 8 holds the first stage of the core reset's synchronizer in the APB domain at 1, so that domain sees
+  the core reset's release one ``pclk`` cycle early. The interface document gives that release only as passing a
+  synchronizer, with no cycle count, so no check at the ports can tell the two apart.
+- Survivor 22 corrupts the destination held in the record of the request that completed last. That record
+  decides only for a request whose lookup read the bucket before the completion and that arrives after it. The
+  interface document lets such a repeat be a duplicate, and lets a repeat whose lookup came after the completion
+  send no request at all; which of the two happens depends on pipeline timing that the document does not fix,
+  so a port-level bench cannot tell a lost duplicate from an unsent request. A check inside the learn queue
+  would reach it; the bench has none.
