@@ -92,3 +92,9 @@ min = 39.06
 [[goal]]
 figure = "bench_latency_cycles"
 max = 9
+
+# outline fixed at RTL freeze: 3,328.56 x 2,224.96 um, from 45% starting utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 7405000
+max = 7406500
