@@ -2687,6 +2687,58 @@ package lfe_bench_pkg;
       check_counters("after stations on two contexts");
       settle_counters();
 
+      // The same towards the lowest and the highest context number
+      // A repeat that arrives just after the earlier request completed is compared with the destination that the
+      // learn queue keeps for that request. A kept destination of all zeros or all ones would match a repeat from
+      // context 0 or 511 and discard it, so the station would stay on context 1.
+      note("one new station moving on to context 0 or 511 at every spacing");
+      begin
+        int last_ctx[2];
+        key_t rk;
+        bit [31:0] entry;
+        last_ctx = '{0, 511};
+        add_context(0, VA, 0, 0, 0);
+        add_context(511, VA, 0, 0, 0);
+        read_counters(cnt_a);
+        for (int g = 0; g < 16; g++)
+          foreach (last_ctx[i]) begin
+            bit [47:0] a;
+            a = station_mac(2300 + 2 * g + i);
+            send_probe(frame(1, BROADCAST, a), 20);
+            send_probe(frame(last_ctx[i], BROADCAST, a), g);
+          end
+        wait_idle();
+        read_counters(cnt_b);
+        if (cnt_b[C_LEARNED] - cnt_a[C_LEARNED] != 32) fail("not one learn for each new station");
+        if (cnt_b[C_MOVES] + cnt_b[C_DUPLICATES] - cnt_a[C_MOVES] - cnt_a[C_DUPLICATES] != 32)
+          fail("the second context of each station gives neither one move nor one duplicate");
+
+        // Read each station's entry back
+        for (int g = 0; g < 16; g++)
+          foreach (last_ctx[i]) begin
+            k = skey(1, station_mac(2300 + 2 * g + i));
+            copies = 0;
+            for (int w = 0; w < WAYS; w++) begin
+              read_entry(w, int'(bucket_of(k)), rk, entry);
+              if (entry[31] && rk == k) begin
+                copies++;
+                e = entry;
+              end
+            end
+
+            // Look in the CAM too when the bucket holds no copy
+            if (copies == 0) count_copies(k, copies, e);
+            if (copies != 1 || e[8:0] != 9'(last_ctx[i]))
+              fail($sformatf("station sent on context 1, then on %0d after %0d cycles, is held %0d times, entry %08h",
+                             last_ctx[i], g, copies, e));
+          end
+        for (int g = 0; g < 16; g++)
+          foreach (last_ctx[i]) send_probe(frame(3, station_mac(2300 + 2 * g + i), s2));
+        wait_idle();
+        check_counters("after stations moving on to context 0 or 511");
+        settle_counters();
+      end
+
       // A move seen twice is one move, never lost as a duplicate
       note("a move reported by two frames");
       read_counters(cnt_a);
