@@ -59,3 +59,54 @@ scan-shift-selftest: $(SCAN_NETLIST)
 	! grep -q '^SCAN PASS' build/sim/scan_cut.log
 	grep -q 'SCAN FAIL' build/sim/scan_cut.log
 	echo "scan shift check fails on a cut chain, as it must"
+
+# internal checks under the bench: the release of every reset synchronizer and the learn queue's newest record
+INTERNAL_RUNS ?= resets collisions
+INTERNAL_SIM = $(SIM) $(SIM_MODELS) $(1) $(BENCH_FILES) tests/internal_tb.sv --top internal_tb +test=$(2) +period_ns=12.8 --seed 1
+
+.PHONY: internal
+internal:
+	mkdir -p build/sim
+	@synchronizers=$$(grep -ho '^ *lfe_reset_sync u_' $(RTL_FILES) | wc -l); \
+	for run in $(INTERNAL_RUNS); do \
+		log=build/sim/internal_$$run.log; \
+		echo "internal: run $$run"; \
+		$(call INTERNAL_SIM,$(RTL_FILES),$$run) > $$log 2>&1 || true; \
+		grep '^INTERNAL\|^BENCH' $$log || true; \
+		grep -q '^BENCH PASS' $$log || { echo "internal: run $$run does not pass"; exit 1; }; \
+		grep -q '^INTERNAL PASS' $$log || { echo "internal: checks fail in run $$run"; exit 1; }; \
+		checked=$$(grep -c '^INTERNAL reset synchronizer' $$log); \
+		[ "$$checked" -eq "$$synchronizers" ] || { echo "internal: $$checked of $$synchronizers reset synchronizers checked"; exit 1; }; \
+	done
+
+# the same checks on a copy of one RTL file with a bad case applied: $(1) case, $(2) RTL file, $(3) run
+define internal_bad_case
+mkdir -p build/sim/$(1)
+sed -f tests/cases/$(1).sed $(2) > build/sim/$(1)/$(notdir $(2))
+! cmp -s $(2) build/sim/$(1)/$(notdir $(2))
+$(call INTERNAL_SIM,$(patsubst $(2),build/sim/$(1)/$(notdir $(2)),$(RTL_FILES)),$(3)) > build/sim/$(1)/internal.log 2>&1 || true
+grep -m 4 '^INTERNAL' build/sim/$(1)/internal.log
+! grep -q '^INTERNAL PASS' build/sim/$(1)/internal.log
+grep -q '^INTERNAL FAIL' build/sim/$(1)/internal.log
+echo "internal checks fail on $(1), as they must"
+endef
+
+.PHONY: internal-selftest
+internal-selftest:
+	$(call internal_bad_case,reset_sync_first_stage_high,rtl/lfe_reset_sync.sv,resets)
+	$(call internal_bad_case,learn_record_address,rtl/lfe_learn_queue.sv,collisions)
+
+# the bench's collisions run on the learn record case, from a start of zeros as the two-state sign-off build has
+# it: the station that moves on to context 0 must be found left on context 1
+.PHONY: bench-selftest
+bench-selftest:
+	mkdir -p build/sim/learn_record_address
+	sed -f tests/cases/learn_record_address.sed rtl/lfe_learn_queue.sv > build/sim/learn_record_address/lfe_learn_queue.sv
+	! cmp -s rtl/lfe_learn_queue.sv build/sim/learn_record_address/lfe_learn_queue.sv
+	$(SIM) $(SIM_MODELS) $(patsubst rtl/lfe_learn_queue.sv,build/sim/learn_record_address/lfe_learn_queue.sv,$(RTL_FILES)) \
+		$(BENCH_FILES) --top lfe_tb +test=collisions +period_ns=12.8 --seed 1 --x-initial 0 \
+		> build/sim/learn_record_address/bench.log 2>&1 || true
+	grep -m 4 '^BENCH' build/sim/learn_record_address/bench.log
+	! grep -q '^BENCH PASS' build/sim/learn_record_address/bench.log
+	grep -q '^BENCH FAIL .*station sent on context 1, then on 0 ' build/sim/learn_record_address/bench.log
+	echo "bench fails on learn_record_address, as it must"
