@@ -120,18 +120,20 @@ handoff: $(BUILD)/handoff/lfe.gds
 FORCE:
 
 # Continuous integration
-# The function checks need only the sources. The layout part runs the flow through placement, proves the placed
-# netlist equal to the RTL, runs early sign-off on the placed design, holds it to the floorplan and scan targets,
-# and runs the four-state check.
-.PHONY: ci ci-function ci-layout place-equivalence place-early
-CI_STEPS := tools-present ci-function check-floorplan place-equivalence place-early layout-check-cases \
-	check-apb-clears xprop xprop-selftest scan-shift-place
+# The function checks need only the sources, and so do the internal checks with their bad cases. The layout part
+# runs the flow through placement, proves the placed netlist equal to the RTL, runs early sign-off on the placed
+# design, holds it to the floorplan and scan targets, and runs the four-state check.
+.PHONY: ci ci-function ci-internal ci-layout place-equivalence place-early
+CI_STEPS := tools-present ci-function internal internal-selftest bench-selftest check-floorplan place-equivalence \
+	place-early layout-check-cases check-apb-clears xprop xprop-selftest scan-shift-place
 
-ci: tools-present ci-function ci-layout
+ci: tools-present ci-function ci-internal ci-layout
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 ci-function:
 	signoff run signoff/lfe.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+ci-internal: internal internal-selftest bench-selftest
 
 place-equivalence: $(BUILD)/place/lfe.odb
 	$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(BUILD)/place/lfe.v EQUIV_FOLDER=$(BUILD)/equivalence_place
@@ -168,4 +170,5 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD)/final/lfe.v || status=1; \
 	$(MAKE) --no-print-directory check-apb-clears APB_NETLIST=$(BUILD)/final/lfe.v || status=1; \
 	$(MAKE) --no-print-directory xprop xprop-selftest || status=1; \
+	$(MAKE) --no-print-directory internal internal-selftest bench-selftest || status=1; \
 	exit $$status
