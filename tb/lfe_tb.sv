@@ -2694,8 +2694,6 @@ package lfe_bench_pkg;
       note("one new station moving on to context 0 or 511 at every spacing");
       begin
         int last_ctx[2];
-        key_t rk;
-        bit [31:0] entry;
         last_ctx = '{0, 511};
         add_context(0, VA, 0, 0, 0);
         add_context(511, VA, 0, 0, 0);
@@ -2713,28 +2711,19 @@ package lfe_bench_pkg;
         if (cnt_b[C_MOVES] + cnt_b[C_DUPLICATES] - cnt_a[C_MOVES] - cnt_a[C_DUPLICATES] != 32)
           fail("the second context of each station gives neither one move nor one duplicate");
 
-        // Read each station's entry back
-        for (int g = 0; g < 16; g++)
-          foreach (last_ctx[i]) begin
-            k = skey(1, station_mac(2300 + 2 * g + i));
-            copies = 0;
-            for (int w = 0; w < WAYS; w++) begin
-              read_entry(w, int'(bucket_of(k)), rk, entry);
-              if (entry[31] && rk == k) begin
-                copies++;
-                e = entry;
-              end
-            end
-
-            // Look in the CAM too when the bucket holds no copy
-            if (copies == 0) count_copies(k, copies, e);
-            if (copies != 1 || e[8:0] != 9'(last_ctx[i]))
-              fail($sformatf("station sent on context 1, then on %0d after %0d cycles, is held %0d times, entry %08h",
-                             last_ctx[i], g, copies, e));
-          end
+        // Look each station up from context 3: the result must be the later context's
+        first = captured.size();
         for (int g = 0; g < 16; g++)
           foreach (last_ctx[i]) send_probe(frame(3, station_mac(2300 + 2 * g + i), s2));
         wait_idle();
+        for (int g = 0; g < 16; g++)
+          foreach (last_ctx[i]) begin
+            bit [31:0] r;
+            r = {captured[first + 2 * g + i][47:46], captured[first + 2 * g + i][29:0]};
+            if (r != unicast_to(last_ctx[i]))
+              fail($sformatf("station sent on context 1, then on %0d after %0d cycles, is not forwarded to %0d",
+                             last_ctx[i], g, last_ctx[i]));
+          end
         check_counters("after stations moving on to context 0 or 511");
         settle_counters();
       end
