@@ -269,6 +269,16 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r12_signoff.rst`_
+   * - R43
+     - b71883d
+     - bench and mutants with the check of stations moving on to context 0 or 511
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r12_signoff.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst

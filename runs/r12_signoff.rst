@@ -83,7 +83,7 @@ Open and weak
   rests on more capacitance than sign-off's fast extraction reads; sign-off's hold at ff is +0.142 ns.
 - The clock balance stage's removal of balance buffers took out none in any build, since the latest region never
   had one.
-- Three mutants of the whole draw survive; see R42 below for why no port-level test reaches them.
+- Two mutants of the whole draw survive; see R42 and R43 below for why no port-level test reaches them.
 
 R42: the bench with the queue merge check
 -----------------------------------------
@@ -125,3 +125,33 @@ interface document; no test was written for them:
   send no request at all; which of the two happens depends on pipeline timing that the document does not fix,
   so a port-level bench cannot tell a lost duplicate from an unsent request. A check inside the learn queue
   would reach it; the bench has none.
+
+R43: the bench with stations moving on to context 0 or 511
+----------------------------------------------------------
+
+The ``collisions`` run now sends 32 new stations on context 1 and then on context 0 or 511, at spacings of 0 to 15
+cycles, and looks each one up from context 3. Survivor 22 of R42 writes the completed request's destination into
+the older record, so the newest record keeps its start value. A start value of all zeros or all ones matches a
+repeat from context 0 or 511, which is then discarded as a duplicate, and the station stays on context 1. R42
+judged the survivor for other destinations only, where a lost duplicate looks like a request that was never sent.
+
+``signoff run signoff/lfe.toml --only bench,mutants -j 4`` on commit b71883d, 9 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 85 s
+   PASS  mutants      2 of 2 items passed, 445 s
+           note: survivor 3 (all): rtl/lfe_learn.sv:615: 'active_op == OP_WRITE_CAM' stuck at 1, in the logic of
+                 u_learn.command_state_next
+           note: survivor 8 (all): rtl/lfe_reset_sync.sv:14: u_apb.u_core_reset_sync.first_stage stuck at 1
+   SIGNOFF PARTIAL lfe (not signed off): 2 passed; not run: ...
+
+Mutant 22 now fails the ``collisions`` run at the lookup of a station on context 511, so 28 of 30 of the whole
+draw (one more proved equivalent) and 20 of 20 of the control draw are caught. The runs take 37.2 s in all.
+Coverage and gate simulation were not run with this bench.
+
+Survivor 8 is still not seen at the ports, for the reason given in R42. The sign-off bench may not reach inside
+the design, and the mutants run on a flattened copy of it, so ``make internal`` checks the release of each reset
+synchronizer under the bench from ``tests/internal_tb.sv``. With the first stage of ``u_apb.u_core_reset_sync``
+alone held high, that check fails in the ``resets`` run (the output rose on rising clock edge 1, 0 releases seen)
+while every bench run passes. It does not count for the mutants check.
