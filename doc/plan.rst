@@ -211,53 +211,163 @@ and resets on the south. Soft blockages at the mouths of the gaps between macros
 Clock tree
 ----------
 
-The clock enters at the south-west corner. A ``clkinv_16`` at the pin and a second one halfway drive the trunk up
-the west edge and east to the centre of the clock loads, about 2.4 mm of wire. From there the tree branches by
-halves of the load count: the centre drives two halves, each half four taps, each tap four sub-taps and each
-sub-tap four regions, so that 128 region inverters each drive about 50 leaf cells, beside the 20 regions of the
-macro ports. Every branch cell is a ``clkinv_16`` at the middle of the cells it drives. Each half, tap and sub-tap
-takes its input from a feed inverter beside its parent, so that a parent drives only short stubs and each long
-branch wire has a driver of its own: without feeds a branch inverter drove up to 0.55 pF of wire to four children,
-at 0.8 ns a stage and 0.75 ns of slew at ss. The ten inversions from the pin to the leaves keep the rising edge.
-Inverters replace buffers because at ss a ``clkbuf_16`` drives like about 1 kΩ.
+The clock enters at the south-west corner. The core clock's tree is a hub with a star of spines: a two-inverter
+trunk from the pin to a hub in the logic band, a cluster of hub buffers there, and one spine driver for each
+sector of region inverters, whose spine net runs from the hub straight out to its regions. Each region inverter
+drives the leaf cells of one compact region. Every leaf is four inversions and two non-inverting cells from the
+pin, so the rising edge reaches every register and macro through the same count of stages.
 
-The leaf cells are the clock gates and leaf buffers. Each clock gate is copied into groups of at most 10
-registers within 60 µm, so that a ``sdlclkp_4`` meets the 150 ps clock slew limit at typical, and the ungated
-registers hang on ``clkbuf_8`` leaf buffers in groups of at most 16 within 80 µm. Regions whose registers see the
-clock early get ``clkbuf_16`` balance buffers ahead of their inverter, one for each 0.4 ns by which their mean
-arrival lies under the latest region's, judged on wire estimates that follow the extraction rules.
+.. list-table::
+   :header-rows: 1
 
-Legalizing the tree's cells can push a register out of a narrow channel beside a macro, far from its leaf cell;
-one register moved 500 µm and broke the clock slew limit. A register more than 160 µm from its leaf cell gets a
-copy of that cell beside it.
+   * - Stage
+     - Cell
+     - Count
+     - Drives
+   * - trunk root, at the pin
+     - ``clkinv_16``
+     - 1
+     - the first half of the trunk, up the west edge
+   * - trunk inverter
+     - ``clkinv_16``
+     - 1
+     - the rest of the trunk to the hub and every hub buffer
+   * - hub buffer, at the hub
+     - ``clkbuf_16``
+     - about 26
+     - three spine drivers beside it
+   * - spine driver, at the hub
+     - ``clkinv_16``
+     - about 78
+     - its spine: the wire from the hub to its regions, at most 0.55 pF by estimate
+   * - region inverter, at its region's middle
+     - ``clkinv_16``
+     - about 280
+     - the leaf cells of its region, at most 0.25 pF by estimate
+   * - leaf cell
+     - ``sdlclkp_4`` gate copy or ``clkbuf_8`` leaf buffer
+     - about 6,600
+     - at most 10 registers within 60 µm (gate) or 16 within 80 µm (buffer), or one macro clock pin
 
-After routing, the clock balance stage measures each region's mean arrival again on the extracted wires at ss
-and puts further balance buffers ahead of the early regions, since extraction moves each region by a different
-amount. A region that comes out later than every region could be without its balance buffers loses those
-buffers first; in the builds so far the latest region had none, so none were taken out.
+The hub stands at 1,200 x 1,200 µm, in the band between the macro rows near the middle of the clock loads. Regions
+are cut by halving groups of leaf cells at the median across their longer side until each group's estimated load
+(its spanning wire at 0.20 fF/µm with 12% detour, and 4 fF a leaf cell) is at most 0.25 pF. Sectors are cut by
+sorting the regions by their angle around the hub and closing a sector when one more region would take its spine
+past 0.55 pF. Far regions therefore get sectors of one or two regions, and near ones sectors of several. The
+hub buffers take consecutive spine drivers three at a time, so that neighbouring spines share a buffer.
 
-Every clock net that drives a clock buffer or clock gate is a trunk net, and gets the met4 to met5 layer range
-before global routing. On met4 the trunk takes double width and spacing. On met5 it keeps the layer's own
+Budget
+~~~~~~
+
+Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. The budget aims for 3.3 ns at
+ss, so that about 0.3 ns stays for extraction. The table gives the stages to the farthest register, in a region
+near (2,199, 1,447) µm, in the channel between the upper macros 6 and 7, as computed from the leaf cells' places on the routed block
+of run R40 by ``scripts/clock_budget.py``. Each stage's delay and output slew come from the ss_100C_1v60 Liberty
+tables, interpolated in input slew and load and taken times 1.05 for the late derate; loads are the stage's
+spanning wire at 0.20 fF/µm with 12% detour plus its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Wire
+     - Load
+     - Delay
+     - Slew
+     - Arrival
+   * - clock pin to the root's input
+     - port, ``buf_4`` driving cell
+     -
+     -
+     - 0.168
+     - 0.100
+     - 0.168
+   * - trunk root
+     - ``clkinv_16``
+     - 1,320 µm
+     - 0.302 pF
+     - 0.324
+     - 0.325
+     - 0.492
+   * - trunk inverter
+     - ``clkinv_16``
+     - 1,320 µm
+     - 0.510 pF
+     - 0.588
+     - 0.541
+     - 1.079
+   * - hub buffer
+     - ``clkbuf_16``
+     - 30 µm
+     - 0.121 pF
+     - 0.605
+     - 0.213
+     - 1.684
+   * - spine driver
+     - ``clkinv_16``
+     - 2,173 µm
+     - 0.550 pF
+     - 0.567
+     - 0.573
+     - 2.251
+   * - region inverter
+     - ``clkinv_16``
+     - 709 µm
+     - 0.246 pF
+     - 0.497
+     - 0.309
+     - 2.748
+   * - leaf clock gate
+     - ``sdlclkp_4``
+     - 50 µm
+     - 0.013 pF
+     - 0.455
+     - 0.107
+     - 3.203
+
+Times are in ns. The farthest macro clock pin takes the same stages to its region inverter and then its own
+clock gate, which drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives at about 3.18 ns, before the
+farthest register. The hub buffers, spine drivers and regions come to 26, 78 and 279. The same computation over every region gives a spread of 0.48 ns before any balancing. The
+previous tree, a branching tree by halves with feed inverters, spent ten inversions of 0.2 to 0.55 ns each before
+its leaf cells, and read 4.48 ns on the routed block of R40 at a macro pin, behind a balance buffer and a delay
+cell. The computation, run by hand on that tree without those two cells, gave 4.57 ns; it was not checked
+further against extraction, which is why the tree stage judges each build on extraction-like estimates.
+
+Balance
+~~~~~~~
+
+After the tree is laid and legalized, each region's mean arrival at its registers and macro clock pins is read
+on wire estimates that follow the extraction rules. A region whose mean lies under the latest region's by more
+than half the balance step (0.4 ns) gets one ``clkbuf_16`` balance buffer ahead of its inverter for each step,
+so that the latest regions are left as they are and the insertion is not raised. After routing, the clock
+balance stage measures the regions again on the extracted wires, adds buffers ahead of the regions that came out
+early, and takes a region's own balance buffers out first where it came out later than the rest could be.
+
+Macro read hold
+~~~~~~~~~~~~~~~
+
+A macro may drive unknown read data right after the rising edge that follows a read. The macro clock gates are
+leaf cells like any other, with no delay cell at the macro's clock pin, so the macro pins are not the latest
+sinks. Read hold is met on the data side instead: each read data net gets a delay cell at its driver, ahead of
+the read register strip. The read path has about 3.4 ns of setup slack at ss, since the macro launches its data
+on the falling edge. The read-hold script checks at every corner that the macro's clock arrival plus the shortest
+read path exceeds the register's clock arrival plus its hold time, with 0.05 ns of margin; the delay cell is
+sized to leave at least a further 0.05 ns at ff.
+
+Trunk nets
+~~~~~~~~~~
+
+Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and gets the met4 to met5 layer
+range before global routing. On met4 the trunk takes double width and spacing. On met5 it keeps the layer's own
 1.6 µm width and spacing, which is already wider than doubled met4.
 
-Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. This floorplan cannot meet
-the insertion limit at ss. From the pin to a region inverter's input the clock passes nine inverters at 0.2 to
-0.5 ns each at ss, 2.8 to 3.1 ns in all, and the region inverter and the leaf gate add 0.6 to 1.1 ns, because the 12,400 clock pins spread over
-the whole 7.3 mm² core. The latest regions lie in the channels beside the macros, where one region's registers
-stand on both sides of a macro. Splitting such regions in a trial made them later, because their branch inverter
-then drove the extra wire. The routed block of run R40 reads 4.48 ns of insertion and 0.66 ns of skew at ss,
-and 1.68 ns and 0.23 ns at ff. A shorter tree needs the clock to enter nearer the middle of the
-loads, which the chip's clock spine does not offer.
+APB clock
+~~~~~~~~~
 
 ``pclk`` has an inverter at its pin and one level of region inverters at the south-west. ``clkbuf_16`` delay
 buffers at its root bring its mean arrival within 0.15 ns of the core clock's, because in scan shift the tester
 drives both clocks in phase and the paths between them are timed as one clock.
-
-Each macro port has a region inverter of its own, beside the tap of its first read register, which drives the
-leaf cells of all its read registers and the macro's gate. The gate and a ``clkbuf_16`` stand at the macro's
-clock pin. The read registers stand in strips within 40 µm of the read pins. Together these keep the read data alive past the capture edge, which the read-hold script checks
-at every corner. The script gives back the spread of early and late arrival on the clock path that the macro and
-the register share.
 
 Routing and repair
 ------------------

@@ -56,7 +56,7 @@ proc clock_sinks {net} {
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 set regions {}
 foreach inst [$block getInsts] {
-    if {![string match "clock_branch_[lindex $clock_branch_depths end]_*" [$inst getName]]} {
+    if {![string match "clock_region_*" [$inst getName]]} {
         continue
     }
     set sum 0.0

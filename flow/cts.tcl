@@ -255,112 +255,168 @@ proc take_loads {net name} {
     return $moved
 }
 
-# Split the leaf loads into regions
-# Each level halves every group at the median across its longer side, so that the groups of one
-# level hold equal counts of loads and the groups of the level below split them again.
-set region_depth [lindex $clock_branch_depths end]
-set regions [split_groups $loads(clk) $region_depth]
-set region_places {}
-foreach region $regions {
-    lappend region_places [group_middle $region]
-}
-
-# Place the upper levels at the middle of the level below
-proc level_places {places fanout} {
-    set upper {}
-    for {set first 0} {$first < [llength $places]} {incr first $fanout} {
-        set group {}
-        foreach place [lrange $places $first [expr {$first + $fanout - 1}]] {
-            lappend group [list {} {*}$place]
-        }
-        lappend upper [group_middle $group]
+# Estimate the load of a clock net
+# The load is the rectilinear spanning tree over the driver and its loads, times the detour that routing adds,
+# at the clock wire's capacitance, plus the loads' pins. Points are lists whose second and third items are x
+# and y in microns.
+proc spanning_length {points} {
+    set count [llength $points]
+    if {$count < 2} {
+        return 0.0
     }
-    return $upper
+    set best [lrepeat $count 1e30]
+    set used [lrepeat $count 0]
+    lset best 0 0.0
+    set total 0.0
+    for {set round 0} {$round < $count} {incr round} {
+        set pick -1
+        set pick_best 1e30
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $used $i] && [lindex $best $i] < $pick_best} {
+                set pick $i
+                set pick_best [lindex $best $i]
+            }
+        }
+        lset used $pick 1
+        set total [expr {$total + $pick_best}]
+        lassign [lrange [lindex $points $pick] 1 2] px py
+        for {set i 0} {$i < $count} {incr i} {
+            if {![lindex $used $i]} {
+                lassign [lrange [lindex $points $i] 1 2] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$distance < [lindex $best $i]} {
+                    lset best $i $distance
+                }
+            }
+        }
+    }
+    return $total
 }
-set places($region_depth) $region_places
-set below $region_depth
-foreach depth [lreverse [concat 0 [lrange $clock_branch_depths 0 end-1]]] {
-    set places($depth) [level_places $places($below) [expr {1 << ($below - $depth)}]]
-    set below $depth
+proc net_load {driver_x driver_y points pin_cap} {
+    global clock_wire_cap clock_wire_detour
+    set length [spanning_length [concat [list [list {} $driver_x $driver_y]] $points]]
+    return [expr {$length * $clock_wire_detour * $clock_wire_cap + [llength $points] * $pin_cap}]
 }
-lassign [lindex $places(0) 0] centre_x centre_y
 
-# Run the trunk from the clock pin to the centre
-# The trunk rises along the west edge and runs east to the centre of the loads, with inverters
-# at equal steps. The count of inverters from the pin to the loads is kept even, so that every
-# leaf takes the rising clock.
+# Split loads into groups whose net stays under a load
+# A group is halved at the median across its longer side until its net, driven from the group's middle, is
+# estimated at or under the limit. Groups of more than 64 loads are halved without an estimate.
+proc load_groups {points pin_cap limit} {
+    if {[llength $points] <= 1} {
+        return [list $points]
+    }
+    if {[llength $points] <= 64} {
+        lassign [group_middle $points] mid_x mid_y
+        if {[net_load $mid_x $mid_y $points $pin_cap] <= $limit} {
+            return [list $points]
+        }
+    }
+    set xs [lsort -real [lmap point $points {lindex $point 1}]]
+    set ys [lsort -real [lmap point $points {lindex $point 2}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -real -index $index $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $pin_cap $limit] \
+        [load_groups [lrange $sorted $half end] $pin_cap $limit]]
+}
+
+# Cut regions into sectors around the hub
+# The regions are taken in order of their angle around the hub, and a sector closes when one more region would
+# take its spine, driven from the hub, past the spine load.
+proc hub_sectors {points hub_x hub_y pin_cap limit} {
+    set keyed {}
+    foreach point $points {
+        lappend keyed [list [expr {atan2([lindex $point 2] - $hub_y, [lindex $point 1] - $hub_x)}] $point]
+    }
+    set sectors {}
+    set run {}
+    foreach item [lsort -real -index 0 $keyed] {
+        set point [lindex $item 1]
+        if {[llength $run] > 0 && [net_load $hub_x $hub_y [concat $run [list $point]] $pin_cap] > $limit} {
+            lappend sectors $run
+            set run {}
+        }
+        lappend run $point
+    }
+    if {[llength $run] > 0} {
+        lappend sectors $run
+    }
+    return $sectors
+}
+
+# Cut the leaf loads into regions
+set inverter_cap $clock_inverter_pin_cap
+set regions [load_groups $loads(clk) $clock_leaf_pin_cap $clock_region_load]
+set region_points {}
+set region_index 0
+foreach region $regions {
+    lappend region_points [list $region_index {*}[group_middle $region]]
+    incr region_index
+}
+lassign $clock_hub hub_x hub_y
+set sectors [hub_sectors $region_points $hub_x $hub_y $inverter_cap $clock_spine_load]
+puts [format "cts: %d regions in %d sectors around the hub at %.1f %.1f um" [llength $regions] [llength $sectors] $hub_x $hub_y]
+
+# Run the trunk from the clock pin to the hub
+# The trunk rises along the west edge and runs east to the hub. The root stands at the pin and the second
+# inverter at the given share of the way, which splits the trunk's wire so that the second inverter's share
+# of it, with the hub buffers, loads it no more than the root.
 set clock_bterm [$block findBTerm clk]
 set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set rise [expr {$centre_y - $core_y0}]
-set run [expr {$centre_x - $pin_x}]
-set steps [expr {max(1, int(ceil(($rise + abs($run)) / $clock_trunk_step)))}]
-if {($steps + 1 + [llength $clock_branch_depths] + [llength $clock_feed_depths]) % 2 == 1} {
-    incr steps
+set rise [expr {$hub_y - $core_y0}]
+set run [expr {$hub_x - $pin_x}]
+set along [expr {$clock_trunk_split * ($rise + abs($run))}]
+if {$along <= $rise} {
+    set trunk_x $pin_x
+    set trunk_y [expr {$core_y0 + $along}]
+} else {
+    set trunk_x [expr {$pin_x + ($run < 0 ? -1 : 1) * ($along - $rise)}]
+    set trunk_y $hub_y
 }
-set step_length [expr {($rise + abs($run)) / $steps}]
 set net [take_loads $clock_net clock_loads]
 odb::dbNet_destroy $net
 set net [tree_cell clock_trunk_root $pin_x $core_y0 $clock_net $clock_trunk_inverter]
-for {set step 1} {$step < $steps} {incr step} {
-    set along [expr {$step * $step_length}]
-    if {$along <= $rise} {
-        set x $pin_x
-        set y [expr {$core_y0 + $along}]
-    } else {
-        set x [expr {$pin_x + ($run < 0 ? -1 : 1) * ($along - $rise)}]
-        set y $centre_y
-    }
-    set net [tree_cell clock_trunk_$step $x $y $net $clock_trunk_inverter]
-}
-puts [format "cts: trunk of %d inverters over %.0f um to the centre at %.1f %.1f um" $steps [expr {$rise + abs($run)}] $centre_x $centre_y]
+set hub_net [tree_cell clock_trunk_1 $trunk_x $trunk_y $net $clock_trunk_inverter]
+puts [format "cts: trunk of 2 inverters over %.0f um to the hub" [expr {$rise + abs($run)}]]
 
-# Branch the trunk down to the regions
-# Each branch level drives the cells of the next one within its part of the die. Every branch
-# cell is an inverter. The cells of a level named in the pull setting move that share of the way
-# towards their parent, which shortens the parent's net at the cost of their own. A cell of a
-# level named in the feed setting takes its input from a feed inverter beside its parent, so that
-# the parent drives only short stubs and every long branch wire has a driver of its own. Without
-# feeds, a branch inverter drove up to 0.55 pF of wire to four children at 0.8 ns a stage at ss.
-set parents [list [tree_cell clock_centre $centre_x $centre_y $net $clock_trunk_inverter]]
-set parent_places [list [list $centre_x $centre_y]]
-set above 0
-foreach depth $clock_branch_depths {
-    set master [expr {$depth == $region_depth ? $clock_region_inverter : $clock_trunk_inverter}]
-    set fanout [expr {1 << ($depth - $above)}]
-    set pull [expr {[dict exists $clock_branch_pull $depth] ? [dict get $clock_branch_pull $depth] : 0.0}]
-    set nets {}
-    set cell_places {}
-    foreach place $places($depth) {
-        set parent_index [expr {[llength $nets] / $fanout}]
-        lassign $place x y
-        lassign [lindex $parent_places $parent_index] parent_x parent_y
-        set x [expr {$x + $pull * ($parent_x - $x)}]
-        set y [expr {$y + $pull * ($parent_y - $y)}]
-        set input_net [lindex $parents $parent_index]
-        if {$depth in $clock_feed_depths} {
-            set run_x [expr {$x - $parent_x}]
-            set run_y [expr {$y - $parent_y}]
-            set run [expr {abs($run_x) + abs($run_y)}]
-            set share [expr {$run > 0 ? min(1.0, $clock_feed_offset / $run) : 0.0}]
-            set input_net [tree_cell clock_feed_${depth}_[llength $nets] [expr {$parent_x + $share * $run_x}] \
-                [expr {$parent_y + $share * $run_y}] $input_net $clock_trunk_inverter]
+# Lay the hub and the spines
+# The hub buffers and spine drivers stand in a block of columns around the hub, each hub buffer with its three
+# spine drivers beside it, and legalization spreads them. Each spine driver takes one sector, and each region
+# inverter stands at its region's middle.
+set hub_columns 8
+set spine_count 0
+set hub_count 0
+for {set first 0} {$first < [llength $sectors]} {incr first $clock_hub_fanout} {
+    set column [expr {$hub_count % $hub_columns}]
+    set row [expr {$hub_count / $hub_columns}]
+    set x [expr {$hub_x + ($column - $hub_columns / 2) * $clock_hub_pitch_x}]
+    set y [expr {$hub_y + ($row - 2) * 4 * $clock_hub_pitch_y}]
+    set buffer_net [tree_cell clock_hub_$hub_count $x $y $hub_net $clock_hub_buffer]
+    incr hub_count
+    set slot 1
+    foreach sector [lrange $sectors $first [expr {$first + $clock_hub_fanout - 1}]] {
+        set spine_net [tree_cell clock_spine_$spine_count $x [expr {$y + $slot * $clock_hub_pitch_y}] \
+            $buffer_net $clock_spine_driver]
+        incr spine_count
+        incr slot
+        foreach point $sector {
+            set region [lindex $regions [lindex $point 0]]
+            set region_net [tree_cell clock_region_[lindex $point 0] [lindex $point 1] [lindex $point 2] \
+                $spine_net $clock_region_inverter]
+            foreach load $region {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $region_net
+            }
         }
-        lappend nets [tree_cell clock_branch_${depth}_[llength $nets] $x $y $input_net $master]
-        lappend cell_places [list $x $y]
-    }
-    puts "cts: [llength $nets] branch cells at depth $depth"
-    set parents $nets
-    set parent_places $cell_places
-    set above $depth
-}
-foreach region_net $parents region $regions {
-    foreach load $region {
-        set iterm [lindex $load 0]
-        $iterm disconnect
-        $iterm connect $region_net
     }
 }
+set parents {}
+foreach point $region_points {
+    lappend parents [[[$block findInst clock_region_[lindex $point 0]] findITerm Y] getNet]
+}
+puts "cts: $hub_count hub buffers, $spine_count spine drivers and [llength $parents] region inverters"
 
 # Drive the APB clock's leaves
 # The APB clock reaches few registers near the south-west corner, so one level of inverters
@@ -447,158 +503,43 @@ foreach name $tree_cells {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
-# Find the first register that a macro read data pin feeds
-# The search passes through the bypass logic for a few cells.
-proc read_register {iterm} {
-    set nets [list [$iterm getNet]]
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set next {}
-        foreach net $nets {
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} {
-                    continue
-                }
-                set inst [$load getInst]
-                if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
-                    return $inst
-                }
-                foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return ""
-}
-
-# Give each macro port a region of its own
-# The read data registers stand behind gate copies or leaf buffers at the leaves of the tree.
-# With all of them and the macro's gate on one region net, the macro's edge differs from theirs
-# only by the cells below that net. Each port gets its own region inverter beside the tap of its
-# first read register, because three ports' registers on an existing region overloaded it. Ports
-# whose registers share a leaf cell share a region. The gate moves to the macro's clock pin.
-set moved_gates {}
-set port_regions {}
+# Delay the macros' read data
+# A macro may drive unknown read data right after the rising edge that follows a read. The macro's clock gate is
+# a leaf cell like any other, so its clock pin is no later than the read registers', and each read data net gets
+# a delay cell at the macro's pin instead, which holds the old data past the read registers' capture edge. The
+# read path launches on the macro's falling clock edge and has time to spare for the cell at ss.
+set read_delays {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
-    foreach port {0 1} {
-        set registers {}
-        foreach iterm [$inst getITerms] {
-            if {[regexp "^dout$port\\\[" [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-                set register [read_register $iterm]
-                if {$register ne ""} {
-                    lappend registers $register
-                }
-            }
-        }
-        set macro_clock [[$inst findITerm clk$port] getNet]
-        if {[llength $registers] == 0 || $macro_clock eq "NULL"} {
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        set macro_gate [net_driver $macro_clock]
-        if {$macro_gate eq "" || ![regexp {dlclkp} [[[$macro_gate getInst] getMaster] getName]]} {
+        set load_pins {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                lappend load_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+        if {[llength $load_pins] == 0} {
             continue
         }
-
-        # Collect the leaf cells of the read registers
-        set clock_inputs {}
-        foreach register $registers {
-            set leaf_cell [[net_driver [[$register findITerm CLK] getNet]] getInst]
-            if {![regexp {dlclkp|clkbuf} [[$leaf_cell getMaster] getName]]} {
-                error "cts: read register [$register getName] has no leaf cell"
-            }
-            set clock_input [$leaf_cell findITerm CLK]
-            if {$clock_input eq "NULL"} {
-                set clock_input [$leaf_cell findITerm A]
-            }
-            lappend clock_inputs $clock_input
-        }
-        set clock_inputs [lsort -unique $clock_inputs]
-
-        # Find a region that an earlier port shares, or lay a new one
-        set port_net ""
-        foreach clock_input $clock_inputs {
-            if {[lsearch -exact $port_regions [$clock_input getNet]] >= 0} {
-                set port_net [$clock_input getNet]
-            }
-        }
-        if {$port_net eq ""} {
-            set points {}
-            foreach clock_input $clock_inputs {
-                lappend points [list $clock_input {*}[pin_xy $clock_input]]
-            }
-            set region_inverter [[net_driver [[lindex $clock_inputs 0] getNet]] getInst]
-            set tap_net [[$region_inverter findITerm A] getNet]
-            set port_net [tree_cell clock_branch_${region_depth}_port_[llength $port_regions] \
-                {*}[group_middle $points] $tap_net $clock_region_inverter]
-            lappend port_regions $port_net
-        }
-        foreach clock_input $clock_inputs {
-            if {[$clock_input getNet] ne $port_net} {
-                $clock_input disconnect
-                $clock_input connect $port_net
-            }
-        }
-        set gate [$macro_gate getInst]
-        [$gate findITerm CLK] disconnect
-        [$gate findITerm CLK] connect $port_net
-        lassign [pin_xy [$inst findITerm clk$port]] x y
-        $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-        $gate swapMaster [$db findMaster $clock_gate_master]
-        lappend moved_gates [$gate getName]
-    }
-}
-set_dont_touch $moved_gates
-
-# Take out the regions that the ports emptied
-set kept_regions {}
-foreach region_net $parents {
-    set load_count 0
-    foreach iterm [$region_net getITerms] {
-        incr load_count [$iterm isInputSignal]
-    }
-    if {$load_count > 0} {
-        lappend kept_regions $region_net
-        continue
-    }
-    set inverter [[net_driver $region_net] getInst]
-    set tree_cells [lsearch -all -inline -not -exact $tree_cells [$inverter getName]]
-    odb::dbInst_destroy $inverter
-    odb::dbNet_destroy $region_net
-}
-set parents [concat $kept_regions $port_regions]
-puts "cts: [llength $moved_gates] macro clock gates on [llength $port_regions] port regions of their own"
-
-# Delay the macros' clocks
-# A macro may drive unknown read data right after the rising edge that follows a read, so
-# each macro clock pin gets a delay cell that brings its edge after those of its read data
-# registers. The gate and the cell stand at the macro's clock pin, and the region net runs on to them.
-set macro_delays {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach pin {clk0 clk1} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] eq "NULL"} {
-            continue
-        }
-        insert_buffer -buffer_cell $clock_macro_delay_cell -load_pins [get_pins "[$inst getName]/$pin"] \
-            -location [pin_xy $iterm] -buffer_name macro_clock_delay -net_name macro_clock_delay
+        insert_buffer -buffer_cell $read_delay_cell -load_pins [get_pins $load_pins] \
+            -location [pin_xy $iterm] -buffer_name read_delay -net_name read_delay
     }
 }
 foreach inst [$block getInsts] {
-    if {[string match macro_clock_delay* [$inst getName]]} {
-        lappend macro_delays [$inst getName]
+    if {[string match read_delay* [$inst getName]]} {
+        lappend read_delays [$inst getName]
     }
 }
-set_dont_touch $macro_delays
-puts "cts: [llength $macro_delays] macro clock delay cells"
+if {[llength $read_delays] == 0} {
+    error "cts: no macro read data net found"
+}
+set_dont_touch $read_delays
+puts "cts: [llength $read_delays] read data delay cells"
 
 # Estimate the wires as extraction will see them
 # Estimates from the plain layer values read the tree's insertion about a fifth short of the
@@ -642,21 +583,19 @@ proc clocked_instances {net} {
 
 # Balance the regions
 # Regions whose registers see the clock early get buffers ahead of their inverter, one for each
-# buffer delay by which their mean arrival lies under the latest region's. A macro's clock comes
-# through its gate and delay cell, later than its region's registers, so a region with a macro
-# counts no earlier than the macro's arrival less the lead that the read hold asks for.
+# buffer delay by which their mean arrival lies under the latest region's. Macro clock pins count
+# like registers.
 detailed_placement
 global_connect
 estimate_parasitics -placement
 set arrivals [clock_pin_arrivals clk]
-set macro_arrivals [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set name [string map {\\ ""} [$inst getName]]
         foreach pin {clk0 clk1} {
             set arrival [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]
             if {$arrival ne ""} {
-                dict lappend macro_arrivals $name $arrival
+                dict set arrivals $name/$pin $arrival
             }
         }
     }
@@ -665,18 +604,15 @@ set region_means {}
 foreach region_net $parents {
     set sum 0.0
     set count 0
-    set macro_latest 0.0
     foreach name [clocked_instances $region_net] {
-        if {[dict exists $arrivals $name]} {
-            set sum [expr {$sum + [dict get $arrivals $name]}]
-            incr count
-        }
-        if {[dict exists $macro_arrivals $name]} {
-            set macro_latest [expr {max($macro_latest, [tcl::mathfunc::max {*}[dict get $macro_arrivals $name]])}]
+        foreach key [list $name $name/clk0 $name/clk1] {
+            if {[dict exists $arrivals $key]} {
+                set sum [expr {$sum + [dict get $arrivals $key]}]
+                incr count
+            }
         }
     }
-    set mean [expr {$count > 0 ? $sum / $count : 0.0}]
-    lappend region_means [expr {max($mean, $macro_latest - $clock_macro_lead)}]
+    lappend region_means [expr {$count > 0 ? $sum / $count : 0.0}]
 }
 set latest [tcl::mathfunc::max {*}$region_means]
 set balance_buffers 0

@@ -131,14 +131,25 @@ set repair_cap_margin 10
 
 # Clock tree
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
+# Share of the trunk's length from the pin to its second inverter
+set clock_trunk_split 0.55
+# Hub of the spines, in microns, in the band between the macro rows
+set clock_hub {1200.0 1200.0}
+set clock_hub_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_hub_fanout 3
+set clock_hub_pitch_x 12.0
+set clock_hub_pitch_y 2.72
+set clock_spine_driver sky130_fd_sc_hd__clkinv_16
 set clock_region_inverter sky130_fd_sc_hd__clkinv_16
-set clock_trunk_step 1300.0
-set clock_branch_depths {1 3 5 7}
-set clock_branch_pull {}
-# Levels whose cells each take a feed inverter beside their parent, so that a parent drives short stubs
-# and each long branch wire has a driver of its own
-set clock_feed_depths {1 3 5}
-set clock_feed_offset 15.0
+# Estimated load limits of a spine and of a region, in pF
+set clock_spine_load 0.55
+set clock_region_load 0.25
+# Wire and pin values of the load estimate: pF per micron of routed clock wire, routed over spanning length,
+# and the clock pins of a leaf cell and of a clkinv_16 at ss
+set clock_wire_cap 0.20e-3
+set clock_wire_detour 1.12
+set clock_leaf_pin_cap 0.004
+set clock_inverter_pin_cap 0.0384
 set clock_apb_region_depth 1
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_loads 10
@@ -146,13 +157,12 @@ set clock_gate_span 60.0
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_leaf_loads 16
 set clock_leaf_span 80.0
-set clock_macro_delay_cell sky130_fd_sc_hd__clkbuf_16
+set read_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
 set clock_apb_delay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_apb_match 0.15
 set clock_apb_headroom 0.5
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_balance_step 0.4
-set clock_macro_lead 0.3
 set clock_balance_overshoot 0.05
 set read_hold_margin 0.05
 set clock_max_skew 0.7
