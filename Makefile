@@ -158,12 +158,21 @@ check-apb-clears: $(APB_NETLIST)
 scan-shift-place: $(BUILD)/place/lfe.odb
 	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD)/place/lfe.v
 
+# Clock tree budget at ss from the leaf cells' places on a routed block
+BUDGET_DESIGN ?= $(BUILD)/final/lfe.odb
+
+.PHONY: clock-budget
+clock-budget: $(BUDGET_DESIGN)
+	$(call run_layout_check,scripts/clock_leaf_cells.tcl,CHECK_DESIGN=$(BUDGET_DESIGN) LEAF_FILE=$(BUILD)/clock_leaf_cells.txt)
+	python3 scripts/clock_budget.py $(BUILD)/clock_leaf_cells.txt $(CELL_LIB)
+
 # Whole sign-off of the routed block, and the project's own checks of it
 # Each own check runs even when an earlier one fails, and the target fails when any of them did.
 .PHONY: signoff
+SIGNOFF_JOBS ?= 8
 signoff: final
 	status=0; \
-	signoff run signoff/lfe.toml || status=1; \
+	signoff run signoff/lfe.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory check-rules || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-read-hold || status=1; \

@@ -147,3 +147,47 @@ Second review
      - serious
      - The result carries the flag in bit 30, next to the ingress kind in bit 31.
      - bench run ``context_checks``
+
+Clock tree review
+-----------------
+
+The clock tree was rebuilt as a hub with a star of spines. Before it was built, a reviewer with no part in it,
+given only the requirements and the plan, worked the farthest sinks, the macro read hold, the skew to the port
+registers and the trunk share through it, computing from the kit's Liberty tables. Three cases failed on the plan
+as it then stood; the macro read hold and the trunk share showed no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT-1
+     - The budget's port stage (0.168 ns, 0.100 ns slew) is a figure read from timing on the routed block of R40,
+       not from the ss tables, where the ``buf_4`` driving cell gives 0.299 ns and 0.186 ns. Its leaf gate carries
+       0.013 pF, the mean load, where the plan allows ten registers and 0.037 to 0.050 pF (0.52 to 0.57 ns). With
+       both, a register at the farthest region reads 3.44 to 3.49 ns, not 3.20 ns, so about 0.1 ns stays for
+       extraction instead of 0.3 ns.
+     - serious
+     - The budget names the source of the port stage and gives the bound at the gate's load limit beside the
+       computed path. The tree stays as planned; the routed block is judged by the clock report on extracted
+       wires at every corner.
+     - clock report and ``make clock-budget`` on the routed block (``runs/r13_clock_tree.rst``)
+   * - CT-2
+     - The balance rule added a buffer to a region 0.2 ns early, but a ``clkbuf_16`` ahead of a region inverter
+       adds only 0.28 to 0.36 ns at ss, since it sharpens the inverter's input slew and takes 0.031 pF off the
+       spine. A region 0.21 ns early then ends 0.07 ns later than the latest, which raises the insertion.
+     - moderate
+     - The tree stage adds a balance buffer only for each full balance step (0.5 ns) by which a region lies under the
+       latest one, so that a buffered region stays at or under the latest.
+     - tree stage log and clock report on the routed block (``runs/r13_clock_tree.rst``)
+   * - CT-3
+     - The output budget of 6.0 ns leaves out the launching register's clock arrival: with the result register
+       clocked at 3.0 ns, only about 3.0 ns would stay to reach the pin.
+     - minor
+     - The plan now says that port budgets count from the registers' mean clock arrival, as the constraints
+       already set them after the tree is built.
+     - sign-off timing in both modes on the routed block, which times ports against the mean arrival

@@ -163,6 +163,11 @@ Timing budget
      - 10.6 ns
      - 20 ns less the 9 ns budget and uncertainty
 
+The input and output budgets count from the mean clock arrival at the registers of their clock, not from the
+clock pin: once the tree is built, the constraints give each port delay the clock's mean arrival as its
+reference, as the chip's port timing expects. The port paths above therefore keep their budgets whatever the
+tree's insertion is, and the registers on port paths must stay near that mean.
+
 The macros' read data pins allow 27.6 fF, about 100 µm of wire, so each read data register is placed within
 100 µm of its macro's pins. The address and mask pins carry a 0.04 ns transition limit in Liberty that no cell
 meets. The constraints set the limit that the flow can meet, and the sign-off configuration lists those pins
@@ -326,7 +331,12 @@ spanning wire at 0.20 fF/µm with 12% detour plus its pins.
      - 0.107
      - 3.203
 
-Times are in ns. The farthest macro clock pin takes the same stages to its region inverter and then its own
+Times are in ns. Two of the table's figures are not bounds. The port stage is timing's figure on the routed
+block of R40; the ss table gives the ``buf_4`` driving cell 0.307 ns and 0.202 ns of slew into the root's pin. The
+leaf gate carries the mean gate copy's load, where the gate may carry ten registers and 60 µm of span, 0.047 pF,
+and then takes 0.556 ns. With both at their bounds (``clock_budget.py --bound``) the farthest register reads
+3.487 ns, which leaves 0.11 ns of the 3.6 ns limit for extraction, not 0.3 ns. The routed block is therefore
+judged by the clock report on extracted wires at every corner. The farthest macro clock pin takes the same stages to its region inverter and then its own
 clock gate, which drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives at about 3.18 ns, before the
 farthest register. The hub buffers, spine drivers and regions come to 26, 78 and 279. The same computation over every region gives a spread of 0.48 ns before any balancing. The
 previous tree, a branching tree by halves with feed inverters, spent ten inversions of 0.2 to 0.55 ns each before
@@ -338,11 +348,13 @@ Balance
 ~~~~~~~
 
 After the tree is laid and legalized, each region's mean arrival at its registers and macro clock pins is read
-on wire estimates that follow the extraction rules. A region whose mean lies under the latest region's by more
-than half the balance step (0.4 ns) gets one ``clkbuf_16`` balance buffer ahead of its inverter for each step,
-so that the latest regions are left as they are and the insertion is not raised. After routing, the clock
+on wire estimates that follow the extraction rules. A region whose mean lies under the latest region's by a
+full balance step (0.5 ns) or more gets one ``clkbuf_16`` balance buffer ahead of its inverter for each step.
+Such a buffer adds only 0.28 to 0.36 ns at ss, since it sharpens the region inverter's input and takes load off
+the spine, so a buffered region stays under the latest and the insertion is not raised. After routing, the clock
 balance stage measures the regions again on the extracted wires, adds buffers ahead of the regions that came out
-early, and takes a region's own balance buffers out first where it came out later than the rest could be.
+early by a step less 0.05 ns or more, and takes a region's own balance buffers out first where it came out later
+than the rest could be.
 
 Macro read hold
 ~~~~~~~~~~~~~~~
@@ -353,7 +365,9 @@ sinks. Read hold is met on the data side instead: each read data net gets a dela
 the read register strip. The read path has about 3.4 ns of setup slack at ss, since the macro launches its data
 on the falling edge. The read-hold script checks at every corner that the macro's clock arrival plus the shortest
 read path exceeds the register's clock arrival plus its hold time, with 0.05 ns of margin; the delay cell is
-sized to leave at least a further 0.05 ns at ff.
+sized to leave at least a further 0.05 ns at ff. A ``dlygate4sd1_1`` (0.11 ns at ff on the routed block of run
+R44) left 19 read paths short by up to 0.057 ns at ff, where a macro and its read registers sat in regions
+0.19 ns apart, so the cell is a ``dlygate4sd3_1``, about 0.39 ns at ff and 1.2 ns at ss.
 
 Trunk nets
 ~~~~~~~~~~

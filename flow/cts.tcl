@@ -583,8 +583,10 @@ proc clocked_instances {net} {
 
 # Balance the regions
 # Regions whose registers see the clock early get buffers ahead of their inverter, one for each
-# buffer delay by which their mean arrival lies under the latest region's. Macro clock pins count
-# like registers.
+# full balance step by which their mean arrival lies under the latest region's, so that a buffered
+# region stays at or under the latest: a buffer there adds 0.28 to 0.36 ns at ss, less than its own
+# delay, since it sharpens the inverter's input and takes load off the spine. Macro clock pins
+# count like registers.
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -620,7 +622,7 @@ foreach region_net $parents mean $region_means {
     if {$mean == 0.0} {
         continue
     }
-    set count [expr {int(round(($latest - $mean) / $clock_balance_step))}]
+    set count [expr {int(floor(($latest - $mean) / $clock_balance_step))}]
     if {$count == 0} {
         continue
     }

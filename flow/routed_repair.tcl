@@ -186,6 +186,69 @@ for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
         $antenna_count antenna violations and [llength $reached] signal nets on met5 after it"
 }
 
+# Split the nets that the diodes did not cure
+# A violation of the side-area rule on a long met4 run stays after diodes, since each diode raises the allowed
+# ratio by little: in a build, three rounds took it from 2,948 to 3,478 against a ratio of 5,204. A buffer halfway
+# between the driver and the middle of the loads halves the run that the loads' gates see, and both halves are
+# routed again in the same way as above.
+proc net_middle_of_loads {net diode_master} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} {
+            continue
+        }
+        lassign [pin_place $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [list [expr {$sum_x / max(1, [llength $pins])}] [expr {$sum_y / max(1, [llength $pins])}] $pins]
+}
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set split_buffers {}
+if {$antenna_count > 0} {
+    set violating [antenna_nets $repair_dir/antenna_split.rpt]
+    global_route -start_incremental
+    foreach name $violating {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            error "routed repair: antenna net $name has no driver"
+        }
+        lassign [net_middle_of_loads $net $diode_master] load_x load_y pins
+        lassign [pin_place $driver] driver_x driver_y
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        insert_buffer -buffer_cell $antenna_split_buffer -load_pins [get_pins $pins] \
+            -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+            -buffer_name ${repair_stage}_antenna_split -net_name ${repair_stage}_antenna_split
+        lappend split_buffers $name
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    route_without_antenna_cure -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met5 -droute_time_limit $detail_route_seconds
+    set antenna_count [check_antennas]
+    set reached [signal_nets_on_met5 $trunks]
+    puts "$repair_stage: [llength $split_buffers] nets split by a buffer; $antenna_count antenna violations and\
+        [llength $reached] signal nets on met5 after it"
+}
+
 # Leave what the diodes did not cure to the router's own cure
 # In a trial, one net kept its violation after three diodes at its input pin. The router's cure bridges it, on met5
 # only where the violation lies on met4, which the rule script would then show.

@@ -157,12 +157,12 @@ set clock_gate_span 60.0
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_leaf_loads 16
 set clock_leaf_span 80.0
-set read_delay_cell sky130_fd_sc_hd__dlygate4sd1_1
+set read_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set clock_apb_delay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_apb_match 0.15
 set clock_apb_headroom 0.5
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_balance_step 0.4
+set clock_balance_step 0.5
 set clock_balance_overshoot 0.05
 set read_hold_margin 0.05
 set clock_max_skew 0.7
@@ -186,6 +186,8 @@ set met5_window_pitch 0.46
 set met5_trunk_clearance 1.6
 set met5_passes 3
 set antenna_diode sky130_fd_sc_hd__diode_2
+# Buffer that splits a net whose antenna violation diodes did not cure
+set antenna_split_buffer sky130_fd_sc_hd__buf_4
 set antenna_ratio_margin 30
 set filler_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

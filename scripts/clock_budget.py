@@ -7,7 +7,11 @@ tree stage, and prints the stages to the farthest register with each stage's wir
 arrival. Delays and slews are interpolated in the Liberty's tables and taken times 1.05 for the late derate.
 Loads are the stage's rectilinear spanning wire times the detour, at the wire capacitance below, plus its pins.
 
-usage: clock_budget.py LEAF_FILE LIBERTY [HUB_X HUB_Y]
+With --bound, the port stage is the buf_4 driving cell's table figure into the root's pin, and the leaf gate
+carries its limit of ten registers and 60 um of wire, in place of timing's port figure from run R40 and the
+mean gate load.
+
+usage: clock_budget.py [--bound] LEAF_FILE LIBERTY [HUB_X HUB_Y]
 """
 import math
 import re
@@ -21,6 +25,7 @@ SPINE_LOAD = 0.55        # pF, the sector cut
 HUB_FANOUT = 3
 LEAF_PIN = 0.004         # pF, clock pin of a leaf gate or leaf buffer
 GATE_LOAD = 0.013        # pF, a gate copy's mean load
+GATE_LIMIT_LOAD = 10 * 0.00166 + 150 * 0.20e-3   # pF, ten register clock pins and the span's wire
 PIN = (31.0, 11.0)       # clock pin, um
 PORT_ARRIVAL = (0.168, 0.100)   # arrival and slew at the trunk root's input, from run R40
 
@@ -130,6 +135,8 @@ def sectors(places, hub, pin, limit):
 
 
 def main():
+    bound = '--bound' in sys.argv[1:]
+    sys.argv = [a for a in sys.argv if a != '--bound']
     if len(sys.argv) not in (3, 5):
         raise SystemExit(__doc__)
     leaves = []
@@ -149,8 +156,13 @@ def main():
     cut = sectors(places, hub, inverter, SPINE_LOAD)
     hubs = math.ceil(len(cut) / HUB_FANOUT)
     trunk = abs(hub[0] - PIN[0]) + abs(hub[1] - PIN[1])
-    arrival, slew = PORT_ARRIVAL
-    rows = [('clock pin to root input', 'port', 0.0, 0.0, arrival, slew, arrival)]
+    gate_load = GATE_LIMIT_LOAD if bound else GATE_LOAD
+    if bound:
+        arrival, slew = lib.stage('buf_4', 0.01, inverter + 20 * WIRE_CAP)
+        rows = [('buf_4 driving the root', 'buf_4', 20.0, inverter + 20 * WIRE_CAP, arrival, slew, arrival)]
+    else:
+        arrival, slew = PORT_ARRIVAL
+        rows = [('clock pin to root input', 'port', 0.0, 0.0, arrival, slew, arrival)]
     for step in range(2):
         load = trunk / 2 * DETOUR * WIRE_CAP + (inverter if step == 0 else hubs * buffer + hubs * 10 * WIRE_CAP)
         delay, slew = lib.stage('clkinv_16', slew, load)
@@ -171,7 +183,7 @@ def main():
             group = groups[index[place]]
             region_load = net_load(place, group, LEAF_PIN)
             region_delay, region_slew = lib.stage('clkinv_16', spine_slew, region_load)
-            gate_delay, gate_slew = lib.stage('sdlclkp_4', region_slew, GATE_LOAD)
+            gate_delay, gate_slew = lib.stage('sdlclkp_4', region_slew, gate_load)
             total = arrival + spine_delay + region_delay + gate_delay
             arrivals.append(total)
             if worst is None or total > worst[0]:
@@ -180,7 +192,7 @@ def main():
                      spine_slew),
                     ('region inverter', 'clkinv_16', spanning([place] + group) * DETOUR, region_load,
                      region_delay, region_slew),
-                    ('leaf clock gate', 'sdlclkp_4', 50.0, GATE_LOAD, gate_delay, gate_slew)])
+                    ('leaf clock gate', 'sdlclkp_4', 150.0 if bound else 50.0, gate_load, gate_delay, gate_slew)])
     at = arrival
     for name, cell, wire, load, delay, out in worst[2]:
         at += delay
