@@ -11,6 +11,8 @@ if {$corner eq "slow"} {
     read_liberty $slow_lib
 } elseif {$corner eq "fast"} {
     read_liberty $fast_lib
+} elseif {$corner eq "typical"} {
+    read_liberty [file join [file dirname $slow_lib] sky130_fd_sc_hd__tt_025C_1v80.lib]
 } else {
     error "clock report: unknown corner $corner"
 }
