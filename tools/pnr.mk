@@ -96,6 +96,7 @@ $(PNR_DIR)/cts/clock_report.ok: $(PNR_DIR)/cts/lfe.odb scripts/clock_report.tcl
 # Checks of the routed design
 $(PNR_DIR)/final/clock_report.ok: $(PNR_DIR)/final/lfe.odb scripts/clock_report.tcl
 	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=slow) 2>&1 | tee $(@D)/clock_report_slow.log
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=typical) 2>&1 | tee $(@D)/clock_report_typical.log
 	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=fast) 2>&1 | tee $(@D)/clock_report_fast.log
 	touch $@
 
