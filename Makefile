@@ -167,12 +167,13 @@ clock-budget: $(BUDGET_DESIGN)
 	python3 scripts/clock_budget.py $(BUILD)/clock_leaf_cells.txt $(CELL_LIB)
 
 # Whole sign-off of the routed block, and the project's own checks of it
-# Each own check runs even when an earlier one fails, and the target fails when any of them did.
+# The sign-off run goes in the background with its own log while the own checks run beside it. Each own check runs
+# even when an earlier one fails, and the target fails when any of them or the sign-off run did.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
 signoff: final
 	status=0; \
-	signoff run signoff/lfe.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/lfe.toml -j $(SIGNOFF_JOBS) --record > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory check-rules || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-read-hold || status=1; \
@@ -180,4 +181,6 @@ signoff: final
 	$(MAKE) --no-print-directory check-apb-clears APB_NETLIST=$(BUILD)/final/lfe.v || status=1; \
 	$(MAKE) --no-print-directory xprop xprop-selftest || status=1; \
 	$(MAKE) --no-print-directory internal internal-selftest bench-selftest || status=1; \
+	wait $$run || status=1; \
+	tail -n 80 $(BUILD)/signoff_run.log; \
 	exit $$status
