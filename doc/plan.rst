@@ -336,7 +336,11 @@ block of R40; the ss table gives the ``buf_4`` driving cell 0.307 ns and 0.202 n
 leaf gate carries the mean gate copy's load, where the gate may carry ten registers and 60 µm of span, 0.047 pF,
 and then takes 0.556 ns. With both at their bounds (``clock_budget.py --bound``) the farthest register reads
 3.487 ns, which leaves 0.11 ns of the 3.6 ns limit for extraction, not 0.3 ns. The routed block is therefore
-judged by the clock report on extracted wires at every corner. The farthest macro clock pin takes the same stages to its region inverter and then its own
+judged by the clock report on extracted wires at every corner. On the routed block of run R47 the farthest
+register reads 3.500 ns at ss where this computation gives 3.190 ns for that block's leaf cells. The routed spines
+read 0.245 fF/µm, not the estimate's 0.20, and a sector at the far east end carries about 0.7 pF whatever the
+sector limit, since its spine's feeder from the hub alone is over 2 mm: sign-off read up to 0.752 ns of slew at ss
+on three region inverter inputs there, over the 0.75 ns limit. The farthest macro clock pin takes the same stages to its region inverter and then its own
 clock gate, which drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives at about 3.18 ns, before the
 farthest register. The hub buffers, spine drivers and regions come to 26, 78 and 279. The same computation over every region gives a spread of 0.48 ns before any balancing. The
 previous tree, a branching tree by halves with feed inverters, spent ten inversions of 0.2 to 0.55 ns each before

@@ -279,6 +279,66 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r12_signoff.rst`_
+   * - R44
+     - 85b0327
+     - layout, clock tree as a hub with a star of spines
+     - +0.607 (routed repair)
+     - 0.000
+     - +0.152
+     - \-
+     - \-
+     - \-
+     - `r13_clock_tree.rst`_
+   * - R45
+     - 85b0327 with settings of the record
+     - layout to the clock balance stage, smaller regions
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r13_clock_tree.rst`_
+   * - R46
+     - 85b0327 with code and settings of the record
+     - layout to the clock balance stage, hub of inverter pairs, pulled spines
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r13_clock_tree.rst`_
+   * - R47
+     - d38259e
+     - layout for sign-off: balance by full steps, read data delay cells, antenna splits
+     - +0.569 (flow)
+     - 0.000
+     - +0.122 (flow)
+     - \-
+     - \-
+     - \-
+     - `r13_clock_tree.rst`_
+   * - R48
+     - d38259e, make signoff of ef1e306
+     - whole sign-off of the block of R47, own checks beside it
+     - +0.581
+     - \-
+     - +0.137
+     - \-
+     - 0
+     - 35,986 cells
+     - `r14_signoff.rst`_
+   * - R49
+     - d38259e with an uncommitted stage script
+     - two trials of a clock ECO for the slew of R48
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r13_clock_tree.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -292,3 +352,5 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r10_signoff.rst: r10_signoff.rst
 .. _r11_extraction_tree.rst: r11_extraction_tree.rst
 .. _r12_signoff.rst: r12_signoff.rst
+.. _r13_clock_tree.rst: r13_clock_tree.rst
+.. _r14_signoff.rst: r14_signoff.rst

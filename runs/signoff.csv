@@ -1,16 +1,16 @@
 name,figure,value
 lfe,bench_latency_cycles,9
 lfe,bench_throughput_mpps,39.0625
-lfe,cell_area_um2,837776
+lfe,cell_area_um2,872427
 lfe,core_area_um2,7.28484e+06
 lfe,die_area_um2,7.40591e+06
 lfe,excepted_endpoints,336
 lfe,exceptions,18
-lfe,hold_slack_ns,0.141775
+lfe,hold_slack_ns,0.136999
 lfe,max_delays_ns,72.8
 lfe,period_ns,12.8
-lfe,power_mw,166.386
-lfe,setup_slack_ns,0.395435
+lfe,power_mw,170.469
+lfe,setup_slack_ns,0.580513
 lfe,synth_cells,35996
 lfe,timed_endpoints,64493
-lfe,wire_length_um,6.95291e+06
+lfe,wire_length_um,7.0821e+06
