@@ -129,7 +129,9 @@ direction are held in ``pclk`` flops while the request is high, and read data is
 acknowledge is high, so both are qualified by a synchronized control. The crossings are bounded by a maximum delay
 of one period of the receiving clock.
 
-Each reset asserts asynchronously and is released through a reset synchronizer in its own domain. The ``pclk``
+Each reset asserts asynchronously and is released through a reset synchronizer in its own domain: two flops
+that clear at once when the reset input falls, and whose output rises on the second rising edge of their clock
+after the reset input rises. The bench's internal checks hold every synchronizer to that edge. The ``pclk``
 half of the handshake takes both resets through a synchronizer and two further ``pclk`` flops, and uses them as
 synchronous clears. You therefore never see a ``pclk`` flop of the handshake change between clock edges, whichever
 reset falls. In scan mode the synchronizers are bypassed.
