@@ -292,10 +292,13 @@ proc spanning_length {points} {
     }
     return $total
 }
-proc net_load {driver_x driver_y points pin_cap} {
+proc net_load {driver_x driver_y points pin_cap {wire_cap {}}} {
     global clock_wire_cap clock_wire_detour
+    if {$wire_cap eq {}} {
+        set wire_cap $clock_wire_cap
+    }
     set length [spanning_length [concat [list [list {} $driver_x $driver_y]] $points]]
-    return [expr {$length * $clock_wire_detour * $clock_wire_cap + [llength $points] * $pin_cap}]
+    return [expr {$length * $clock_wire_detour * $wire_cap + [llength $points] * $pin_cap}]
 }
 
 # Split loads into groups whose net stays under a load
@@ -322,8 +325,10 @@ proc load_groups {points pin_cap limit} {
 
 # Cut regions into sectors around the hub
 # The regions are taken in order of their angle around the hub, and a sector closes when one more region would
-# take its spine, driven from the hub, past the spine load.
+# take its spine, driven from the hub, past the spine load. The spine's wire counts at the spine wire's own
+# capacitance.
 proc hub_sectors {points hub_x hub_y pin_cap limit} {
+    global clock_spine_wire_cap
     set keyed {}
     foreach point $points {
         lappend keyed [list [expr {atan2([lindex $point 2] - $hub_y, [lindex $point 1] - $hub_x)}] $point]
@@ -332,7 +337,7 @@ proc hub_sectors {points hub_x hub_y pin_cap limit} {
     set run {}
     foreach item [lsort -real -index 0 $keyed] {
         set point [lindex $item 1]
-        if {[llength $run] > 0 && [net_load $hub_x $hub_y [concat $run [list $point]] $pin_cap] > $limit} {
+        if {[llength $run] > 0 && [net_load $hub_x $hub_y [concat $run [list $point]] $pin_cap $clock_spine_wire_cap] > $limit} {
             lappend sectors $run
             set run {}
         }

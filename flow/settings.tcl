@@ -147,6 +147,9 @@ set clock_region_load 0.25
 # Wire and pin values of the load estimate: pF per micron of routed clock wire, routed over spanning length,
 # and the clock pins of a leaf cell and of a clkinv_16 at ss
 set clock_wire_cap 0.20e-3
+# The spines' wire, routed on met4 and met5 across the macro rows, read 0.245 fF per micron on the extracted
+# blocks of runs R45 and R47, and the spine cut takes that figure
+set clock_spine_wire_cap 0.245e-3
 set clock_wire_detour 1.12
 set clock_leaf_pin_cap 0.004
 set clock_inverter_pin_cap 0.0384

@@ -18,6 +18,7 @@ import re
 import sys
 
 WIRE_CAP = 0.20e-3       # pF per um of routed clock wire, met4 and met5
+SPINE_WIRE_CAP = 0.245e-3   # pF per um of routed spine wire, read on the extracted blocks of runs R45 and R47
 DETOUR = 1.12            # routed length over spanning length, from the region nets of run R40
 LATE_DERATE = 1.05
 REGION_LOAD = 0.25       # pF, the region cut
@@ -103,8 +104,8 @@ def middle(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
-def net_load(driver, loads, pin):
-    return spanning([driver] + loads) * DETOUR * WIRE_CAP + len(loads) * pin
+def net_load(driver, loads, pin, wire_cap=WIRE_CAP):
+    return spanning([driver] + loads) * DETOUR * wire_cap + len(loads) * pin
 
 
 def regions(points, limit):
@@ -125,7 +126,7 @@ def sectors(places, hub, pin, limit):
     cut = []
     run = []
     for place in ordered:
-        if run and net_load(hub, run + [place], pin) > limit:
+        if run and net_load(hub, run + [place], pin, SPINE_WIRE_CAP) > limit:
             cut.append(run)
             run = []
         run.append(place)
@@ -177,7 +178,7 @@ def main():
     arrivals = []
     index = {place: i for i, place in enumerate(places)}
     for run in cut:
-        spine_load = net_load(hub, run, inverter)
+        spine_load = net_load(hub, run, inverter, SPINE_WIRE_CAP)
         spine_delay, spine_slew = lib.stage('clkinv_16', slew, spine_load)
         for place in run:
             group = groups[index[place]]
