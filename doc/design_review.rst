@@ -191,3 +191,39 @@ as it then stood; the macro read hold and the trunk share showed no failing case
      - The plan now says that port budgets count from the registers' mean clock arrival, as the constraints
        already set them after the tree is built.
      - sign-off timing in both modes on the routed block, which times ports against the mean arrival
+
+Two-hub tree review
+-------------------
+
+The tree then took a second hub in the east, so that no spine runs the 2 mm to the far east regions that broke the
+slew limit with one hub. A reviewer with no part in it, given only the requirements and the revised plan, worked
+the same cases from the kit's Liberty tables. Two cases failed on the plan as it then stood; the macro read hold,
+the skew to the port registers, the slew of every stage at the hub buffer counts as built, and the trunk share
+showed no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CT-4
+     - The plan said each trunk inverter carries about half the hub buffers, and its budget gave only the west
+       hub's path. With half of 33 hub buffers on 2.2 mm of east trunk, the east trunk inverter carries 0.66 pF and
+       the farthest east register reads 3.59 ns; with all 33, 0.78 pF, 0.82 ns of slew and 3.74 ns.
+     - serious
+     - The plan gives the hub buffer count of each hub (26 west, 7 east, from the sector cut of each hub's
+       regions) and both hubs' farthest paths in the budget: the east trunk inverter carries 0.58 pF and its
+       farthest register reads 3.53 ns.
+     - tree stage log (hub buffer counts), clock report and slew at ss on the routed block (``runs/r15_two_hubs.rst``)
+   * - CT-5
+     - Region nets drive clock gates and leaf buffers, so they are trunk nets routed on met4 and met5, yet the
+       budget priced their wire at 0.20 fF/µm. At the spines' measured 0.245 fF/µm the farthest region carries
+       0.28 pF and the farthest west register reads 3.54 ns, not 3.49 ns.
+     - moderate
+     - The budget takes every tree wire at 0.245 fF/µm. The region cut keeps its 0.25 pF estimate at 0.20 fF/µm,
+       and the plan says that a region so cut carries about 0.28 pF once routed.
+     - ``make clock-budget`` and the clock report on the routed block (``runs/r15_two_hubs.rst``)

@@ -218,11 +218,12 @@ and resets on the south. Soft blockages at the mouths of the gaps between macros
 Clock tree
 ----------
 
-The clock enters at the south-west corner. The core clock's tree is a hub with a star of spines: a two-inverter
-trunk from the pin to a hub in the logic band, a cluster of hub buffers there, and one spine driver for each
-sector of region inverters, whose spine net runs from the hub straight out to its regions. Each region inverter
-drives the leaf cells of one compact region. Every leaf is four inversions and two non-inverting cells from the
-pin, so the rising edge reaches every register and macro through the same count of stages.
+The clock enters at the south-west corner. The core clock's tree has two hubs, each with a star of spines: a
+root inverter at the pin drives one trunk inverter on the way to each hub, a cluster of hub buffers stands at each
+hub, and one spine driver serves each sector of region inverters, whose spine net runs from its hub straight out
+to its regions. Each region inverter drives the leaf cells of one compact region. Every leaf is four inversions
+and two non-inverting cells from the pin, so the rising edge reaches every register and macro through the same
+count of stages.
 
 .. list-table::
    :header-rows: 1
@@ -234,19 +235,19 @@ pin, so the rising edge reaches every register and macro through the same count 
    * - trunk root, at the pin
      - ``clkinv_16``
      - 1
-     - the first half of the trunk, up the west edge
+     - the shared trunk up the west edge, to both trunk inverters
    * - trunk inverter
      - ``clkinv_16``
-     - 1
-     - the rest of the trunk to the hub and every hub buffer
-   * - hub buffer, at the hub
+     - 2
+     - the rest of its trunk to its hub, and that hub's buffers
+   * - hub buffer, at its hub
      - ``clkbuf_16``
-     - about 26
+     - about 26 west and 7 east
      - three spine drivers beside it
-   * - spine driver, at the hub
+   * - spine driver, at its hub
      - ``clkinv_16``
-     - about 78
-     - its spine: the wire from the hub to its regions, at most 0.55 pF by estimate
+     - about 98
+     - its spine, the wire from the hub to its regions, at most 0.50 pF by estimate
    * - region inverter, at its region's middle
      - ``clkinv_16``
      - about 280
@@ -256,22 +257,37 @@ pin, so the rising edge reaches every register and macro through the same count 
      - about 6,600
      - at most 10 registers within 60 µm (gate) or 16 within 80 µm (buffer), or one macro clock pin
 
-The hub stands at 1,200 x 1,200 µm, in the band between the macro rows near the middle of the clock loads. Regions
-are cut by halving groups of leaf cells at the median across their longer side until each group's estimated load
-(its spanning wire at 0.20 fF/µm with 12% detour, and 4 fF a leaf cell) is at most 0.25 pF. Sectors are cut by
-sorting the regions by their angle around the hub and closing a sector when one more region would take its spine
-past 0.55 pF. Far regions therefore get sectors of one or two regions, and near ones sectors of several. The
-hub buffers take consecutive spine drivers three at a time, so that neighbouring spines share a buffer.
+The west hub stands at 1,000 x 1,200 µm and the east hub at 2,400 x 1,150 µm, both in the band between the macro
+rows, and each region hangs on the nearer hub. Each trunk rises along the west edge and runs east along the band.
+Its trunk inverter stands 45% of the way from the pin, so that the root drives the shared rise and the two
+branches to the trunk inverters, and each trunk inverter the rest of its trunk and its hub buffers. The west
+trunk inverter carries about 1.3 mm of wire and 26 hub buffers, the east one about 2.2 mm and 7, so both see
+about 0.58 pF.
+
+Regions are cut by halving groups of leaf cells at the median across their longer side until each group's
+estimated load (its spanning wire at 0.20 fF/µm with 12% detour, and 4 fF a leaf cell) is at most 0.25 pF.
+Region nets are trunk nets and are routed on met4 and met5 like the spines, so a region cut at 0.25 pF carries
+about 0.28 pF once routed, and the budget below takes that figure.
+Sectors are cut by sorting a hub's regions by their angle around it and closing a sector when one more region
+would take its spine past 0.50 pF, with the spine's wire at 0.245 fF/µm, the figure that the routed spines of
+runs R45 and R47 read. Far regions therefore get sectors of one or two regions, and near ones sectors of several.
+The hub buffers take consecutive spine drivers three at a time, so that neighbouring spines share a buffer.
+
+With one hub at 1,200 x 1,200 µm (runs R44 to R48), the spines to the far east ran over 2 mm from the hub and
+carried about 0.7 pF whatever the sector limit, and sign-off read up to 0.752 ns of slew at ss on three region
+inverter inputs there, over the 0.75 ns limit. Cutting those sectors at the measured wire figure with one hub
+(R50) raised the hub buffers from 26 to 41 and put the trunk inverter's load up to 0.65 pF, and the budget below
+then gave 3.66 ns. The east hub takes the far east regions on spines of about 1 mm.
 
 Budget
 ~~~~~~
 
-Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. The budget aims for 3.3 ns at
-ss, so that about 0.3 ns stays for extraction. The table gives the stages to the farthest register, in a region
-near (2,199, 1,447) µm, in the channel between the upper macros 6 and 7, as computed from the leaf cells' places on the routed block
-of run R40 by ``scripts/clock_budget.py``. Each stage's delay and output slew come from the ss_100C_1v60 Liberty
-tables, interpolated in input slew and load and taken times 1.05 for the late derate; loads are the stage's
-spanning wire at 0.20 fF/µm with 12% detour plus its pins.
+Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. The table gives the stages
+to the farthest register, computed by ``scripts/clock_budget.py`` from the leaf cells' places on the routed block
+of run R52. Each stage's delay and output slew come from the ss_100C_1v60 Liberty tables, interpolated in input
+slew and load and taken times 1.05 for the late derate. Loads are the stage's spanning wire with 12% detour plus
+its pins, with every tree wire at 0.245 fF/µm. Both hubs' farthest registers are given, each through its own
+trunk inverter.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +298,8 @@ spanning wire at 0.20 fF/µm with 12% detour plus its pins.
      - Load
      - Delay
      - Slew
-     - Arrival
+     - Arrival, west
+     - Arrival, east
    * - clock pin to the root's input
      - port, ``buf_4`` driving cell
      -
@@ -290,65 +307,75 @@ spanning wire at 0.20 fF/µm with 12% detour plus its pins.
      - 0.168
      - 0.100
      - 0.168
+     - 0.168
    * - trunk root
      - ``clkinv_16``
-     - 1,320 µm
-     - 0.302 pF
-     - 0.324
-     - 0.325
-     - 0.492
+     - 1,768 µm
+     - 0.510 pF
+     - 0.487
+     - 0.536
+     - 0.655
+     - 0.655
    * - trunk inverter
      - ``clkinv_16``
-     - 1,320 µm
-     - 0.510 pF
-     - 0.588
-     - 0.541
-     - 1.079
+     - 1,329 µm west, 2,161 µm east
+     - 0.573 pF, 0.579 pF
+     - 0.736, 0.741
+     - 0.620, 0.626
+     - 1.391
+     - 1.395
    * - hub buffer
      - ``clkbuf_16``
      - 30 µm
-     - 0.121 pF
-     - 0.605
-     - 0.213
-     - 1.684
+     - 0.122 pF
+     - 0.646, 0.649
+     - 0.216
+     - 2.037
+     - 2.044
    * - spine driver
      - ``clkinv_16``
-     - 2,173 µm
-     - 0.550 pF
-     - 0.567
-     - 0.573
-     - 2.251
+     - 1,888 µm west, 1,245 µm east
+     - 0.501 pF, 0.497 pF
+     - 0.530, 0.527
+     - 0.524, 0.520
+     - 2.567
+     - 2.571
    * - region inverter
      - ``clkinv_16``
-     - 709 µm
-     - 0.246 pF
-     - 0.497
-     - 0.309
-     - 2.748
+     - 736 µm west, 698 µm east
+     - 0.280 pF, 0.275 pF
+     - 0.501, 0.494
+     - 0.336, 0.330
+     - 3.068
+     - 3.066
    * - leaf clock gate
      - ``sdlclkp_4``
      - 50 µm
      - 0.013 pF
-     - 0.455
+     - 0.469, 0.466
      - 0.107
-     - 3.203
+     - 3.537
+     - 3.532
 
-Times are in ns. Two of the table's figures are not bounds. The port stage is timing's figure on the routed
-block of R40; the ss table gives the ``buf_4`` driving cell 0.307 ns and 0.202 ns of slew into the root's pin. The
-leaf gate carries the mean gate copy's load, where the gate may carry ten registers and 60 µm of span, 0.047 pF,
-and then takes 0.556 ns. With both at their bounds (``clock_budget.py --bound``) the farthest register reads
-3.487 ns, which leaves 0.11 ns of the 3.6 ns limit for extraction, not 0.3 ns. The routed block is therefore
-judged by the clock report on extracted wires at every corner. On the routed block of run R47 the farthest
-register reads 3.500 ns at ss where this computation gives 3.190 ns for that block's leaf cells. The routed spines
-read 0.245 fF/µm, not the estimate's 0.20, and a sector at the far east end carries about 0.7 pF whatever the
-sector limit, since its spine's feeder from the hub alone is over 2 mm: sign-off read up to 0.752 ns of slew at ss
-on three region inverter inputs there, over the 0.75 ns limit. The farthest macro clock pin takes the same stages to its region inverter and then its own
-clock gate, which drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives at about 3.18 ns, before the
-farthest register. The hub buffers, spine drivers and regions come to 26, 78 and 279. The same computation over every region gives a spread of 0.48 ns before any balancing. The
-previous tree, a branching tree by halves with feed inverters, spent ten inversions of 0.2 to 0.55 ns each before
-its leaf cells, and read 4.48 ns on the routed block of R40 at a macro pin, behind a balance buffer and a delay
-cell. The computation, run by hand on that tree without those two cells, gave 4.57 ns; it was not checked
-further against extraction, which is why the tree stage judges each build on extraction-like estimates.
+Times are in ns, and where two figures stand they are the west hub's and the east hub's. The west hub's farthest
+register lies in a region near (59, 456) µm, at the west edge below the band, and the east hub's near (2,760,
+1,082) µm. The port stage is timing's figure on the routed block of R40, and the leaf gate carries the mean gate
+copy's load. With the gate at its bound of ten registers and 60 µm of span (``clock_budget.py --bound``) the
+farthest register reads 3.818 ns, so the bound is not met by computation, and the routed block is judged by the
+clock report on extracted wires at every corner.
+
+The computation leaves 0.06 ns of the 3.6 ns limit, not the 0.3 ns that the first budget of this structure aimed
+for. That budget took every clock wire at 0.20 fF/µm and gave 3.20 ns, where the routed block of R47 read
+3.500 ns. With the trunk and spines at the measured figure, the same computation gives 3.49 ns for R47's single hub,
+about what extraction read, so the budget now stands for the routed figure rather than for a bound under it. The stages are wire-bound at ss.
+The trunk inverter, the hub buffer and the spine driver each spend 0.5 to 0.75 ns, and a shorter trunk or lighter
+spines bring more hub buffers onto the trunk inverter. The aim of 3.3 ns is therefore not met.
+
+The farthest macro clock pin takes the same stages to its region inverter and then its own clock gate, which
+drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives before the farthest register. The computation
+over every region gives a spread of 0.52 ns before any balancing. The first tree, a branching tree by halves with
+feed inverters, spent ten inversions of 0.2 to 0.55 ns each before its leaf cells, and read 4.48 ns on the routed
+block of R40 at a macro pin, behind a balance buffer and a delay cell.
 
 Balance
 ~~~~~~~

@@ -358,61 +358,98 @@ foreach region $regions {
     lappend region_points [list $region_index {*}[group_middle $region]]
     incr region_index
 }
-lassign $clock_hub hub_x hub_y
-set sectors [hub_sectors $region_points $hub_x $hub_y $inverter_cap $clock_spine_load]
-puts [format "cts: %d regions in %d sectors around the hub at %.1f %.1f um" [llength $regions] [llength $sectors] $hub_x $hub_y]
+set hub_points [dict create]
+foreach point $region_points {
+    set nearest 0
+    set nearest_distance 1e30
+    set hub_index 0
+    foreach hub $clock_hubs {
+        lassign $hub hub_x hub_y
+        set distance [expr {abs([lindex $point 1] - $hub_x) + abs([lindex $point 2] - $hub_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $hub_index
+            set nearest_distance $distance
+        }
+        incr hub_index
+    }
+    dict lappend hub_points $nearest $point
+}
+set hub_sector_lists {}
+set hub_index 0
+foreach hub $clock_hubs {
+    lassign $hub hub_x hub_y
+    set points [expr {[dict exists $hub_points $hub_index] ? [dict get $hub_points $hub_index] : {}}]
+    if {[llength $points] == 0} {
+        error "cts: no region lies nearest the hub at $hub_x $hub_y"
+    }
+    set sectors [hub_sectors $points $hub_x $hub_y $inverter_cap $clock_spine_load]
+    lappend hub_sector_lists $sectors
+    puts [format "cts: %d regions in %d sectors around the hub at %.1f %.1f um" [llength $points] [llength $sectors] \
+        $hub_x $hub_y]
+    incr hub_index
+}
 
-# Run the trunk from the clock pin to the hub
-# The trunk rises along the west edge and runs east to the hub. The root stands at the pin and the second
-# inverter at the given share of the way, which splits the trunk's wire so that the second inverter's share
-# of it, with the hub buffers, loads it no more than the root.
+# Run a trunk from the clock pin to each hub
+# Each trunk rises along the west edge and runs east to its hub. The root stands at the pin and drives one trunk
+# inverter a share of the way along each trunk, which splits the trunk's wire between the root and that inverter.
 set clock_bterm [$block findBTerm clk]
 set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set rise [expr {$hub_y - $core_y0}]
-set run [expr {$hub_x - $pin_x}]
-set along [expr {$clock_trunk_split * ($rise + abs($run))}]
-if {$along <= $rise} {
-    set trunk_x $pin_x
-    set trunk_y [expr {$core_y0 + $along}]
-} else {
-    set trunk_x [expr {$pin_x + ($run < 0 ? -1 : 1) * ($along - $rise)}]
-    set trunk_y $hub_y
-}
 set net [take_loads $clock_net clock_loads]
 odb::dbNet_destroy $net
-set net [tree_cell clock_trunk_root $pin_x $core_y0 $clock_net $clock_trunk_inverter]
-set hub_net [tree_cell clock_trunk_1 $trunk_x $trunk_y $net $clock_trunk_inverter]
-puts [format "cts: trunk of 2 inverters over %.0f um to the hub" [expr {$rise + abs($run)}]]
+set root_net [tree_cell clock_trunk_root $pin_x $core_y0 $clock_net $clock_trunk_inverter]
+set hub_nets {}
+set trunk_index 0
+foreach hub $clock_hubs {
+    lassign $hub hub_x hub_y
+    set rise [expr {$hub_y - $core_y0}]
+    set run [expr {$hub_x - $pin_x}]
+    set along [expr {$clock_trunk_split * ($rise + abs($run))}]
+    if {$along <= $rise} {
+        set trunk_x $pin_x
+        set trunk_y [expr {$core_y0 + $along}]
+    } else {
+        set trunk_x [expr {$pin_x + ($run < 0 ? -1 : 1) * ($along - $rise)}]
+        set trunk_y $hub_y
+    }
+    lappend hub_nets [tree_cell clock_trunk_[incr trunk_index] $trunk_x $trunk_y $root_net $clock_trunk_inverter]
+    puts [format "cts: trunk inverter at %.0f %.0f um on the way of %.0f um to the hub at %.0f %.0f um" \
+        $trunk_x $trunk_y [expr {$rise + abs($run)}] $hub_x $hub_y]
+}
 
-# Lay the hub and the spines
-# The hub buffers and spine drivers stand in a block of columns around the hub, each hub buffer with its three
+# Lay the hubs and the spines
+# The hub buffers and spine drivers stand in a block of columns around each hub, each hub buffer with its three
 # spine drivers beside it, and legalization spreads them. Each spine driver takes one sector, and each region
 # inverter stands at its region's middle.
 set hub_columns 8
 set spine_count 0
 set hub_count 0
-for {set first 0} {$first < [llength $sectors]} {incr first $clock_hub_fanout} {
-    set column [expr {$hub_count % $hub_columns}]
-    set row [expr {$hub_count / $hub_columns}]
-    set x [expr {$hub_x + ($column - $hub_columns / 2) * $clock_hub_pitch_x}]
-    set y [expr {$hub_y + ($row - 2) * 4 * $clock_hub_pitch_y}]
-    set buffer_net [tree_cell clock_hub_$hub_count $x $y $hub_net $clock_hub_buffer]
-    incr hub_count
-    set slot 1
-    foreach sector [lrange $sectors $first [expr {$first + $clock_hub_fanout - 1}]] {
-        set spine_net [tree_cell clock_spine_$spine_count $x [expr {$y + $slot * $clock_hub_pitch_y}] \
-            $buffer_net $clock_spine_driver]
-        incr spine_count
-        incr slot
-        foreach point $sector {
-            set region [lindex $regions [lindex $point 0]]
-            set region_net [tree_cell clock_region_[lindex $point 0] [lindex $point 1] [lindex $point 2] \
-                $spine_net $clock_region_inverter]
-            foreach load $region {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $region_net
+foreach hub $clock_hubs sectors $hub_sector_lists hub_net $hub_nets {
+    lassign $hub hub_x hub_y
+    set hub_buffers 0
+    for {set first 0} {$first < [llength $sectors]} {incr first $clock_hub_fanout} {
+        set column [expr {$hub_buffers % $hub_columns}]
+        set row [expr {$hub_buffers / $hub_columns}]
+        set x [expr {$hub_x + ($column - $hub_columns / 2) * $clock_hub_pitch_x}]
+        set y [expr {$hub_y + ($row - 2) * 4 * $clock_hub_pitch_y}]
+        set buffer_net [tree_cell clock_hub_$hub_count $x $y $hub_net $clock_hub_buffer]
+        incr hub_count
+        incr hub_buffers
+        set slot 1
+        foreach sector [lrange $sectors $first [expr {$first + $clock_hub_fanout - 1}]] {
+            set spine_net [tree_cell clock_spine_$spine_count $x [expr {$y + $slot * $clock_hub_pitch_y}] \
+                $buffer_net $clock_spine_driver]
+            incr spine_count
+            incr slot
+            foreach point $sector {
+                set region [lindex $regions [lindex $point 0]]
+                set region_net [tree_cell clock_region_[lindex $point 0] [lindex $point 1] [lindex $point 2] \
+                    $spine_net $clock_region_inverter]
+                foreach load $region {
+                    set iterm [lindex $load 0]
+                    $iterm disconnect
+                    $iterm connect $region_net
+                }
             }
         }
     }

@@ -131,10 +131,10 @@ set repair_cap_margin 10
 
 # Clock tree
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
-# Share of the trunk's length from the pin to its second inverter
-set clock_trunk_split 0.55
-# Hub of the spines, in microns, in the band between the macro rows
-set clock_hub {1200.0 1200.0}
+# Share of each trunk's length from the pin to its trunk inverter
+set clock_trunk_split 0.45
+# Hubs of the spines, in microns, in the band between the macro rows: each region hangs on the nearer one
+set clock_hubs {{1000.0 1200.0} {2400.0 1150.0}}
 set clock_hub_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_hub_fanout 3
 set clock_hub_pitch_x 12.0
@@ -142,7 +142,7 @@ set clock_hub_pitch_y 2.72
 set clock_spine_driver sky130_fd_sc_hd__clkinv_16
 set clock_region_inverter sky130_fd_sc_hd__clkinv_16
 # Estimated load limits of a spine and of a region, in pF
-set clock_spine_load 0.55
+set clock_spine_load 0.50
 set clock_region_load 0.25
 # Wire and pin values of the load estimate: pF per micron of routed clock wire, routed over spanning length,
 # and the clock pins of a leaf cell and of a clkinv_16 at ss

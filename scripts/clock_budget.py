@@ -5,25 +5,28 @@ Reads the places of the core clock's leaf cells (written by scripts/clock_leaf_c
 lays out the tree that the plan describes (regions, sectors, hub buffers, trunk) by the same rules as the clock
 tree stage, and prints the stages to the farthest register with each stage's wire, load, delay, slew and
 arrival. Delays and slews are interpolated in the Liberty's tables and taken times 1.05 for the late derate.
-Loads are the stage's rectilinear spanning wire times the detour, at the wire capacitance below, plus its pins.
+Loads are the stage's rectilinear spanning wire times the detour, at the routed tree wire's capacitance below,
+plus its pins.
 
 With --bound, the port stage is the buf_4 driving cell's table figure into the root's pin, and the leaf gate
 carries its limit of ten registers and 60 um of wire, in place of timing's port figure from run R40 and the
 mean gate load.
 
-usage: clock_budget.py [--bound] LEAF_FILE LIBERTY [HUB_X HUB_Y]
+usage: clock_budget.py [--bound] LEAF_FILE LIBERTY [HUB_X HUB_Y ...]
 """
 import math
 import re
 import sys
 
-WIRE_CAP = 0.20e-3       # pF per um of routed clock wire, met4 and met5
-SPINE_WIRE_CAP = 0.245e-3   # pF per um of routed spine wire, read on the extracted blocks of runs R45 and R47
+WIRE_CAP = 0.20e-3       # pF per um of clock wire in the region cut, as the clock tree stage takes it
+SPINE_WIRE_CAP = 0.245e-3   # pF per um of routed tree wire on met4 and met5, read on the blocks of R45 and R47
 DETOUR = 1.12            # routed length over spanning length, from the region nets of run R40
 LATE_DERATE = 1.05
 REGION_LOAD = 0.25       # pF, the region cut
-SPINE_LOAD = 0.55        # pF, the sector cut
+SPINE_LOAD = 0.50        # pF, the sector cut
 HUB_FANOUT = 3
+HUBS = [(1000.0, 1200.0), (2400.0, 1150.0)]   # um
+TRUNK_SPLIT = 0.45       # share of each trunk from the pin to its trunk inverter
 LEAF_PIN = 0.004         # pF, clock pin of a leaf gate or leaf buffer
 GATE_LOAD = 0.013        # pF, a gate copy's mean load
 GATE_LIMIT_LOAD = 10 * 0.00166 + 150 * 0.20e-3   # pF, ten register clock pins and the span's wire
@@ -138,7 +141,7 @@ def sectors(places, hub, pin, limit):
 def main():
     bound = '--bound' in sys.argv[1:]
     sys.argv = [a for a in sys.argv if a != '--bound']
-    if len(sys.argv) not in (3, 5):
+    if len(sys.argv) < 3 or len(sys.argv) % 2 == 0:
         raise SystemExit(__doc__)
     leaves = []
     for line in open(sys.argv[1]):
@@ -149,61 +152,84 @@ def main():
     if not leaves:
         raise SystemExit('clock budget: no leaf cells')
     lib = Liberty(sys.argv[2])
-    hub = (float(sys.argv[3]), float(sys.argv[4])) if len(sys.argv) == 5 else (1200.0, 1200.0)
+    numbers = [float(v) for v in sys.argv[3:]]
+    hubs = [tuple(numbers[i:i + 2]) for i in range(0, len(numbers), 2)] or HUBS
     inverter = lib.capacitance('clkinv_16', 'A')
     buffer = lib.capacitance('clkbuf_16', 'A')
+    gate_load = GATE_LIMIT_LOAD if bound else GATE_LOAD
     groups = regions(leaves, REGION_LOAD)
     places = [middle(g) for g in groups]
-    cut = sectors(places, hub, inverter, SPINE_LOAD)
-    hubs = math.ceil(len(cut) / HUB_FANOUT)
-    trunk = abs(hub[0] - PIN[0]) + abs(hub[1] - PIN[1])
-    gate_load = GATE_LIMIT_LOAD if bound else GATE_LOAD
-    if bound:
-        arrival, slew = lib.stage('buf_4', 0.01, inverter + 20 * WIRE_CAP)
-        rows = [('buf_4 driving the root', 'buf_4', 20.0, inverter + 20 * WIRE_CAP, arrival, slew, arrival)]
-    else:
-        arrival, slew = PORT_ARRIVAL
-        rows = [('clock pin to root input', 'port', 0.0, 0.0, arrival, slew, arrival)]
-    for step in range(2):
-        load = trunk / 2 * DETOUR * WIRE_CAP + (inverter if step == 0 else hubs * buffer + hubs * 10 * WIRE_CAP)
-        delay, slew = lib.stage('clkinv_16', slew, load)
-        arrival += delay
-        rows.append(('trunk root' if step == 0 else 'trunk inverter', 'clkinv_16', trunk / 2 * DETOUR, load,
-                     delay, slew, arrival))
-    load = HUB_FANOUT * inverter + HUB_FANOUT * 10 * WIRE_CAP
-    delay, slew = lib.stage('clkbuf_16', slew, load)
-    arrival += delay
-    rows.append(('hub buffer', 'clkbuf_16', HUB_FANOUT * 10.0, load, delay, slew, arrival))
-    worst = None
-    arrivals = []
     index = {place: i for i, place in enumerate(places)}
-    for run in cut:
-        spine_load = net_load(hub, run, inverter, SPINE_WIRE_CAP)
-        spine_delay, spine_slew = lib.stage('clkinv_16', slew, spine_load)
-        for place in run:
-            group = groups[index[place]]
-            region_load = net_load(place, group, LEAF_PIN)
-            region_delay, region_slew = lib.stage('clkinv_16', spine_slew, region_load)
-            gate_delay, gate_slew = lib.stage('sdlclkp_4', region_slew, gate_load)
-            total = arrival + spine_delay + region_delay + gate_delay
-            arrivals.append(total)
-            if worst is None or total > worst[0]:
-                worst = (total, place, [
-                    ('spine driver', 'clkinv_16', spanning([hub] + run) * DETOUR, spine_load, spine_delay,
-                     spine_slew),
-                    ('region inverter', 'clkinv_16', spanning([place] + group) * DETOUR, region_load,
-                     region_delay, region_slew),
-                    ('leaf clock gate', 'sdlclkp_4', 150.0 if bound else 50.0, gate_load, gate_delay, gate_slew)])
-    at = arrival
-    for name, cell, wire, load, delay, out in worst[2]:
-        at += delay
-        rows.append((name, cell, wire, load, delay, out, at))
-    print('clock budget: %d leaf cells, %d regions, %d spines, %d hub buffers, hub at %.0f %.0f um'
-          % (len(leaves), len(groups), len(cut), hubs, hub[0], hub[1]))
-    print('clock budget: farthest register in the region at %.0f %.0f um' % worst[1])
-    print('%-24s %-10s %8s %8s %7s %7s %8s' % ('stage', 'cell', 'wire um', 'load pF', 'delay', 'slew', 'arrival'))
-    for name, cell, wire, load, delay, out, at in rows:
+
+    # Hang each region on the nearer hub and cut its sectors
+    members = {hub: [] for hub in hubs}
+    for place in places:
+        members[min(hubs, key=lambda hub: abs(place[0] - hub[0]) + abs(place[1] - hub[1]))].append(place)
+    trunk_points = []
+    for hub in hubs:
+        length = abs(hub[0] - PIN[0]) + abs(hub[1] - PIN[1])
+        along = TRUNK_SPLIT * length
+        rise = hub[1] - PIN[1]
+        trunk_points.append((PIN[0], PIN[1] + along) if along <= rise else (PIN[0] + along - rise, hub[1]))
+
+    # Time the root, driving every trunk inverter
+    if bound:
+        start, slew = lib.stage('buf_4', 0.01, inverter + 20 * SPINE_WIRE_CAP)
+        first = ('buf_4 driving the root', 'buf_4', 20.0, inverter + 20 * SPINE_WIRE_CAP, start, slew, start)
+    else:
+        start, slew = PORT_ARRIVAL
+        first = ('clock pin to root input', 'port', 0.0, 0.0, start, slew, start)
+    root_wire = spanning([PIN] + trunk_points) * DETOUR
+    root_load = root_wire * SPINE_WIRE_CAP + len(hubs) * inverter
+    root_delay, root_slew = lib.stage('clkinv_16', slew, root_load)
+    worst = {}
+    arrivals = []
+    counts = []
+    for hub, trunk_point in zip(hubs, trunk_points):
+        cut = sectors(members[hub], hub, inverter, SPINE_LOAD)
+        hub_buffers = math.ceil(len(cut) / HUB_FANOUT)
+        counts.append((hub, len(members[hub]), len(cut), hub_buffers))
+        trunk_wire = (abs(hub[0] - trunk_point[0]) + abs(hub[1] - trunk_point[1])) * DETOUR
+        trunk_load = trunk_wire * SPINE_WIRE_CAP + hub_buffers * (buffer + 10 * SPINE_WIRE_CAP)
+        trunk_delay, trunk_slew = lib.stage('clkinv_16', root_slew, trunk_load)
+        hub_load = HUB_FANOUT * (inverter + 10 * SPINE_WIRE_CAP)
+        hub_delay, hub_slew = lib.stage('clkbuf_16', trunk_slew, hub_load)
+        for run in cut:
+            spine_load = net_load(hub, run, inverter, SPINE_WIRE_CAP)
+            spine_delay, spine_slew = lib.stage('clkinv_16', hub_slew, spine_load)
+            for place in run:
+                group = groups[index[place]]
+                region_load = net_load(place, group, LEAF_PIN, SPINE_WIRE_CAP)
+                region_delay, region_slew = lib.stage('clkinv_16', spine_slew, region_load)
+                gate_delay, gate_slew = lib.stage('sdlclkp_4', region_slew, gate_load)
+                total = start + root_delay + trunk_delay + hub_delay + spine_delay + region_delay + gate_delay
+                arrivals.append(total)
+                if hub not in worst or total > worst[hub][0]:
+                    worst[hub] = (total, place, [
+                        first,
+                        ('trunk root', 'clkinv_16', root_wire, root_load, root_delay, root_slew),
+                        ('trunk inverter', 'clkinv_16', trunk_wire, trunk_load, trunk_delay, trunk_slew),
+                        ('hub buffer', 'clkbuf_16', HUB_FANOUT * 10.0, hub_load, hub_delay, hub_slew),
+                        ('spine driver', 'clkinv_16', spanning([hub] + run) * DETOUR, spine_load, spine_delay,
+                         spine_slew),
+                        ('region inverter', 'clkinv_16', spanning([place] + group) * DETOUR, region_load,
+                         region_delay, region_slew),
+                        ('leaf clock gate', 'sdlclkp_4', 150.0 if bound else 50.0, gate_load, gate_delay,
+                         gate_slew)])
+    print('clock budget: %d leaf cells, %d regions' % (len(leaves), len(groups)))
+    for hub, count, spines, hub_buffers in counts:
+        print('clock budget: hub at %.0f %.0f um, %d regions, %d spines, %d hub buffers'
+              % (hub[0], hub[1], count, spines, hub_buffers))
+    for hub in hubs:
+        total, place, rows = worst[hub]
+        print('clock budget: farthest register of the hub at %.0f %.0f um, in the region at %.0f %.0f um'
+              % (hub[0], hub[1], place[0], place[1]))
+        print('%-24s %-10s %8s %8s %7s %7s %8s' % ('stage', 'cell', 'wire um', 'load pF', 'delay', 'slew', 'arrival'))
+        name, cell, wire, load, delay, out, at = rows[0]
         print('%-24s %-10s %8.0f %8.3f %7.3f %7.3f %8.3f' % (name, cell, wire, load, delay, out, at))
+        for name, cell, wire, load, delay, out in rows[1:]:
+            at += delay
+            print('%-24s %-10s %8.0f %8.3f %7.3f %7.3f %8.3f' % (name, cell, wire, load, delay, out, at))
     print('clock budget: latest %.3f ns, spread %.3f ns over the regions before balancing'
           % (max(arrivals), max(arrivals) - min(arrivals)))
 
