@@ -391,7 +391,8 @@ foreach hub $clock_hubs {
 
 # Run a trunk from the clock pin to each hub
 # Each trunk rises along the west edge and runs east to its hub. The root stands at the pin and drives one trunk
-# inverter a share of the way along each trunk, which splits the trunk's wire between the root and that inverter.
+# inverter a given share of the way along each trunk, which splits the trunk's wire between the root and that
+# inverter.
 set clock_bterm [$block findBTerm clk]
 set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
@@ -400,11 +401,11 @@ odb::dbNet_destroy $net
 set root_net [tree_cell clock_trunk_root $pin_x $core_y0 $clock_net $clock_trunk_inverter]
 set hub_nets {}
 set trunk_index 0
-foreach hub $clock_hubs {
+foreach hub $clock_hubs split $clock_trunk_splits {
     lassign $hub hub_x hub_y
     set rise [expr {$hub_y - $core_y0}]
     set run [expr {$hub_x - $pin_x}]
-    set along [expr {$clock_trunk_split * ($rise + abs($run))}]
+    set along [expr {$split * ($rise + abs($run))}]
     if {$along <= $rise} {
         set trunk_x $pin_x
         set trunk_y [expr {$core_y0 + $along}]

@@ -131,10 +131,12 @@ set repair_cap_margin 10
 
 # Clock tree
 set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
-# Share of each trunk's length from the pin to its trunk inverter
-set clock_trunk_split 0.45
 # Hubs of the spines, in microns, in the band between the macro rows: each region hangs on the nearer one
-set clock_hubs {{1000.0 1200.0} {2400.0 1150.0}}
+# The east trunk runs along the crowded band, where sign-off extracted 0.719 pF on 2,026 um of it (run R53), so
+# the east hub stands no further out than 2,300 um.
+set clock_hubs {{1000.0 1200.0} {2300.0 1150.0}}
+# Share of each hub's trunk from the pin to its trunk inverter
+set clock_trunk_splits {0.50 0.50}
 set clock_hub_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_hub_fanout 3
 set clock_hub_pitch_x 12.0

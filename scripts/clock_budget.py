@@ -25,8 +25,8 @@ LATE_DERATE = 1.05
 REGION_LOAD = 0.25       # pF, the region cut
 SPINE_LOAD = 0.50        # pF, the sector cut
 HUB_FANOUT = 3
-HUBS = [(1000.0, 1200.0), (2400.0, 1150.0)]   # um
-TRUNK_SPLIT = 0.45       # share of each trunk from the pin to its trunk inverter
+HUBS = [(1000.0, 1200.0), (2300.0, 1150.0)]   # um
+TRUNK_SPLITS = [0.50, 0.50]   # share of each hub's trunk from the pin to its trunk inverter
 LEAF_PIN = 0.004         # pF, clock pin of a leaf gate or leaf buffer
 GATE_LOAD = 0.013        # pF, a gate copy's mean load
 GATE_LIMIT_LOAD = 10 * 0.00166 + 150 * 0.20e-3   # pF, ten register clock pins and the span's wire
@@ -166,9 +166,10 @@ def main():
     for place in places:
         members[min(hubs, key=lambda hub: abs(place[0] - hub[0]) + abs(place[1] - hub[1]))].append(place)
     trunk_points = []
-    for hub in hubs:
+    splits = TRUNK_SPLITS if len(hubs) == len(TRUNK_SPLITS) else [TRUNK_SPLITS[0]] * len(hubs)
+    for hub, split in zip(hubs, splits):
         length = abs(hub[0] - PIN[0]) + abs(hub[1] - PIN[1])
-        along = TRUNK_SPLIT * length
+        along = split * length
         rise = hub[1] - PIN[1]
         trunk_points.append((PIN[0], PIN[1] + along) if along <= rise else (PIN[0] + along - rise, hub[1]))
 
