@@ -8,10 +8,18 @@ proc repair_limits {slew_margin cap_margin} {
 }
 
 # Repair timing and limits on extracted wires, routing again after each round
-proc repair_routed {rounds setup_margin hold_margin slew_margin cap_margin extraction_rules route_args} {
+# With gains "any", a round is made for any gain. Without -all_gains the repair makes no round while setup is far
+# from its target, since new wires would not pay for themselves.
+proc repair_routed {rounds setup_margin hold_margin slew_margin cap_margin extraction_rules route_args {gains target}} {
+    set options {}
+    if {$gains eq "any"} {
+        lappend options -all_gains
+    } elseif {$gains ne "target"} {
+        error "repair_routed: gains must be target or any, not $gains"
+    }
     repair_routed_timing -rounds $rounds -extract_args [list -ext_model_file $extraction_rules] \
         -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_args \
-        -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin]
+        -design_args [list -case_ports -slew_margin $slew_margin -cap_margin $cap_margin] {*}$options
 }
 
 # Make wire estimates follow the extraction rules
