@@ -1,6 +1,6 @@
 # Repair of the routed block on extracted wires
-# A stage script sets repair_input, repair_stage, repair_sdc, repair_free_ports, repair_slew_ports, repair_setup
-# and repair_hold, and sources this file.
+# A stage script sets repair_input, repair_stage, repair_sdc, repair_free_ports, repair_slew_ports, repair_setup,
+# repair_hold and repair_gains, and sources this file.
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
@@ -66,7 +66,7 @@ report_check_types -max_slew -max_capacitance
 
 # Repair timing and limits on the extracted wires
 repair_routed $repair_route_rounds $repair_setup $repair_hold $routed_slew_margin $repair_cap_margin $extraction_rules \
-    [list -bottom_routing_layer met1 -top_routing_layer met5 -droute_time_limit $detail_route_seconds]
+    [list -bottom_routing_layer met1 -top_routing_layer met5 -droute_time_limit $detail_route_seconds] $repair_gains
 
 # Repair the limits once more with the held ports let go
 # Case analysis holds scan_mode in both modes, so its nets carry no transition in the repair above, and its net to a

@@ -10,4 +10,5 @@ set repair_free_ports {scan_en}
 set repair_slew_ports {}
 set repair_setup 0.0
 set repair_hold $routed_hold_margin
+set repair_gains target
 source flow/routed_repair.tcl
