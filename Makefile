@@ -14,7 +14,8 @@ include tools/tools.mk
 -include tools/pnr.mk
 -include tools/sim.mk
 
-.PHONY: all synth equivalence early floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair final handoff FORCE
+.PHONY: all synth equivalence early floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair \
+	slew_sizing final handoff FORCE
 
 all: synth equivalence route_trial
 
@@ -57,7 +58,8 @@ early: $(EARLY_INPUT)
 ifndef run_layout_stage
 run_layout_stage = $(error tools/pnr.mk defines no run_layout_stage)
 endif
-FLOW_STEPS := kit rules floorplan pdn place cts scan_hold route_trial route clock_balance scan_repair timing_repair final
+FLOW_STEPS := kit rules floorplan pdn place cts scan_hold route_trial route clock_balance scan_repair timing_repair \
+	slew_sizing final
 FLOW_COMMON = $(filter-out $(FLOW_STEPS:%=flow/%.tcl),$(wildcard flow/*))
 floorplan_input ?= $(BUILD)/synth/lfe.v
 place_input ?= $(BUILD)/floorplan/lfe.odb
@@ -68,7 +70,8 @@ route_input ?= $(BUILD)/scan_hold/lfe.odb
 clock_balance_input ?= $(BUILD)/route/lfe.odb
 scan_repair_input ?= $(BUILD)/clock_balance/lfe.odb
 timing_repair_input ?= $(BUILD)/scan_repair/lfe.odb
-final_input ?= $(BUILD)/timing_repair/lfe.odb
+slew_sizing_input ?= $(BUILD)/timing_repair/lfe.odb
+final_input ?= $(BUILD)/slew_sizing/lfe.odb
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_input) FORCE
@@ -82,7 +85,7 @@ $(BUILD)/$(1)/lfe.odb: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/lfe.odb
 endef
 
-$(foreach stage,floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair slew_sizing final,$(eval $(call layout_stage,$(stage))))
 
 # GDS of the routed block
 # The cells and the macro are merged from the kit's own layouts.
