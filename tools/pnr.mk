@@ -36,9 +36,9 @@ endef
 # Each corner gets a session of its own, because with several corners loaded the fast timing view takes the slow
 # corner's clock-to-output. A session fails when a constraint matched nothing.
 define run_handoff_corner
-@mkdir -p $(PNR_DIR)/handoff
-HANDOFF_CORNER=$(1) $(PNR) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/handoff/$(1).log
-@if grep -E "$(UNMATCHED)" $(PNR_DIR)/handoff/$(1).log; then echo "layout: handoff at $(1) has constraints that match nothing" >&2; exit 1; fi
+@mkdir -p $(PNR_DIR)/handoff $(PNR_DIR)/handoff_work
+HANDOFF_CORNER=$(1) $(PNR) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/handoff_work/$(1).log
+@if grep -E "$(UNMATCHED)" $(PNR_DIR)/handoff_work/$(1).log; then echo "layout: handoff at $(1) has constraints that match nothing" >&2; exit 1; fi
 endef
 
 # Draw DEF $(1) as picture $(2)
