@@ -99,26 +99,173 @@ $(BUILD)/final/lfe.gds: $(BUILD)/final/lfe.odb scripts/stream_gds.py
 final: $(BUILD)/final/lfe.gds
 
 # Hand-off views
-# flow/handoff.tcl writes the LEF abstract, the netlist, the constraints and each corner's Liberty and SPEF from
-# the routed block, one corner a session, through run_handoff_corner of tools/pnr.mk. The GDS is copied last, so
-# it stands for the whole set.
+# flow/handoff.tcl writes each corner's Liberty and SPEF from the routed block, one corner a session, through
+# run_handoff_corner of tools/pnr.mk, and in the typical session the netlists and the pins of the abstract. The
+# abstract's obstructions are then drawn from the GDS, the constraints are rewritten to stand alone, and the rule
+# scripts are copied with what they read. The manifest is written once every check and bad case has run.
 ifndef run_handoff_corner
 run_handoff_corner = $(error tools/pnr.mk defines no run_handoff_corner)
 endif
 FLOW_STEPS += handoff
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typical fast
+OPENROAD := openroad -exit -no_splash -threads 4
+STA := sta -exit -threads 4
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+MACRO_LEF := $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+ABSTRACT_INPUTS := --tech-lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef --macro-lef $(MACRO_LEF) \
+	--reserved-rules $(BUILD)/rules/reserved_tracks.tcl
+RULE_SCRIPTS := flow/rules.tcl flow/settings.tcl flow/kit.tcl tools/pnr_hooks.tcl scripts/check_rules.tcl
 
-$(BUILD)/handoff/inputs.sha256: $(BUILD)/final/lfe.gds FORCE
+$(HANDOFF_WORK)/inputs.sha256: $(BUILD)/final/lfe.gds FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/handoff.tcl $(FLOW_COMMON) $(BUILD)/final/lfe.odb $(BUILD)/final/lfe.gds constraints/lfe_func.sdc \
-		$(LAYOUT_TOOL_INPUTS)
+	@$(STAMP) $@ flow/handoff.tcl $(FLOW_COMMON) $(BUILD)/final/lfe.odb constraints/lfe_func.sdc $(LAYOUT_TOOL_INPUTS)
 
-$(BUILD)/handoff/lfe.gds: $(BUILD)/handoff/inputs.sha256
+# Write the timing views, the netlists and the pins
+$(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/inputs.sha256
 	$(call run_handoff_corner,slow)
 	$(call run_handoff_corner,typical)
 	$(call run_handoff_corner,fast)
-	cp $(BUILD)/final/lfe.gds $@
+	touch $@
 
-handoff: $(BUILD)/handoff/lfe.gds
+# Copy the layout and the routed block
+$(HANDOFF)/lfe.gds: $(BUILD)/final/lfe.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/lfe.def: $(BUILD)/final/lfe.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final/lfe.def $@
+
+# Draw the abstract's obstructions from the GDS
+$(HANDOFF)/lfe.lef: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe.gds $(HANDOFF)/lfe.def scripts/lef_abstract.py
+	$(PYTHON_EXE) scripts/lef_abstract.py $(HANDOFF_WORK)/lfe_pins.lef $(HANDOFF)/lfe.gds $(HANDOFF)/lfe.def $@ \
+		$(ABSTRACT_INPUTS) --cell-lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef 2>&1 | tee $(HANDOFF_WORK)/lef_abstract.log
+
+# Write the standalone constraints of both modes and time the block with them
+$(HANDOFF)/lfe_func_standalone.sdc $(HANDOFF)/lfe_scan_shift_standalone.sdc &: $(HANDOFF_WORK)/views.done \
+		scripts/standalone_sdc.tcl constraints/lfe_func.sdc constraints/lfe_scan_shift.sdc
+	STANDALONE_VIEWS=$(HANDOFF) STANDALONE_WORK=$(HANDOFF_WORK)/standalone_sdc $(OPENROAD) scripts/standalone_sdc.tcl \
+		2>&1 | tee $(HANDOFF_WORK)/standalone_sdc.log
+
+# Copy the rule scripts with the rules and macro views that they read
+$(HANDOFF_WORK)/rules.done: $(RULE_SCRIPTS) $(BUILD)/rules/done $(BUILD)/kit/done
+	rm -rf $(HANDOFF)/rules
+	mkdir -p $(HANDOFF)/rules/flow $(HANDOFF)/rules/tools $(HANDOFF)/rules/scripts $(HANDOFF)/rules/rules \
+		$(HANDOFF)/rules/kit
+	cp flow/rules.tcl flow/settings.tcl flow/kit.tcl $(HANDOFF)/rules/flow/
+	cp tools/pnr_hooks.tcl $(HANDOFF)/rules/tools/
+	cp scripts/check_rules.tcl $(HANDOFF)/rules/scripts/
+	cp $(BUILD)/rules/reserved_tracks.tcl $(BUILD)/rules/padding.tcl $(BUILD)/rules/clock_trunk.tcl \
+		$(HANDOFF)/rules/rules/
+	cp $(MACRO_LEF) $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(HANDOFF)/rules/kit/
+	touch $@
+
+# Check the timing view of each corner against the flat block with its SPEF
+$(HANDOFF_WORK)/timing_abstract_%.ok: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe_func_standalone.sdc \
+		scripts/check_timing_abstract.tcl
+	CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/abstract_check $(STA) \
+		scripts/check_timing_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_abstract_$*.log
+	touch $@
+
+# Check the LEF abstract against the DEF and the GDS
+$(HANDOFF_WORK)/lef_abstract.ok: $(HANDOFF)/lfe.lef scripts/check_lef_abstract.py
+	$(PYTHON_EXE) scripts/check_lef_abstract.py $< $(HANDOFF)/lfe.def $(HANDOFF)/lfe.gds $(ABSTRACT_INPUTS) \
+		2>&1 | tee $(HANDOFF_WORK)/lef_abstract_check.log
+	touch $@
+
+# Run the rule scripts from a copy of their folder
+# The set-up must write the copied rules again from the kit, and the check must pass on the DEF with the
+# standalone constraints. The check runs in the layout tool's session, because it walks the wires with an odb
+# iterator that openroad's Tcl lacks.
+RULES_RUN := $(abspath $(HANDOFF_WORK))/rules_run
+
+$(HANDOFF_WORK)/rules.ok: $(HANDOFF_WORK)/rules.done $(HANDOFF)/lfe.def $(HANDOFF)/lfe_func_standalone.sdc
+	rm -rf $(RULES_RUN)
+	cp -r $(HANDOFF)/rules $(RULES_RUN)
+	cd $(RULES_RUN) && PNR_DIR=$(RULES_RUN)/setup $(OPENROAD) flow/rules.tcl 2>&1 | tee $(RULES_RUN)/setup.log
+	for rule in reserved_tracks padding clock_trunk; do \
+		cmp $(HANDOFF)/rules/rules/$$rule.tcl $(RULES_RUN)/setup/rules/$$rule.tcl; \
+	done
+	@echo "handoff: the set-up wrote the copied rules again"
+	cd $(RULES_RUN) && PNR_DIR=. PNR_SDC=$(abspath $(HANDOFF))/lfe_func_standalone.sdc \
+		CHECK_DESIGN=$(abspath $(HANDOFF))/lfe.def $(PNR) scripts/check_rules.tcl 2>&1 | tee $(RULES_RUN)/check.log
+	touch $@
+
+HANDOFF_VIEWS := $(HANDOFF)/lfe.gds $(HANDOFF)/lfe.def $(HANDOFF)/lfe.lef $(HANDOFF_WORK)/views.done \
+	$(HANDOFF)/lfe_func_standalone.sdc $(HANDOFF_WORK)/rules.done
+HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/timing_abstract_%.ok) $(HANDOFF_WORK)/lef_abstract.ok \
+	$(HANDOFF_WORK)/rules.ok
+
+# Bad inputs that the hand-off checks must refuse
+# Run $(2) on bad case $(1), which must fail with lines that match $(4); the log is $(3).
+define expect_refusal
+@echo "handoff: $(1) must fail"
+@if $(2) > $(3) 2>&1; then echo "handoff: $(1) passed, see $(3)" >&2; exit 1; fi
+@grep -E -m 5 "$(4)" $(3) || { echo "handoff: $(1) failed without the expected finding, see $(3)" >&2; exit 1; }
+endef
+BAD := $(HANDOFF_WORK)/bad
+
+HANDOFF_CASES := tests/cases/abstract_setup_shifted.py tests/cases/standalone_budget_without_latency.sed \
+	tests/cases/lef_abstract_obstruction_on_track.sed tests/cases/lef_abstract_pin_moved.py \
+	tests/cases/lef_abstract_obstruction_removed.py tests/cases/lef_abstract_wire_on_track.py \
+	tests/cases/handoff_missing_views.txt scripts/handoff_manifest.py scripts/lef_abstract.py
+
+.PHONY: handoff-selftest
+handoff-selftest: $(HANDOFF_WORK)/selftest.ok
+
+$(HANDOFF_WORK)/selftest.ok: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_CASES)
+	rm -rf $(BAD)
+	mkdir -p $(BAD)
+	python3 tests/cases/abstract_setup_shifted.py $(HANDOFF)/lfe_ss_100C_1v60.lib $(BAD)/setup_shifted.lib
+	$(call expect_refusal,the slow timing view with a setup arc 100 ps late,CHECK_CORNER=slow CHECK_VIEWS=$(HANDOFF) \
+		CHECK_ABSTRACT=$(BAD)/setup_shifted.lib CHECK_WORK=$(BAD)/abstract_check $(STA) \
+		scripts/check_timing_abstract.tcl,$(BAD)/setup_shifted.log,^  desc_valid setup: slack)
+	sed -f tests/cases/standalone_budget_without_latency.sed $(HANDOFF)/lfe_func_standalone.sdc \
+		> $(BAD)/budget_without_latency.sdc
+	$(call expect_refusal,standalone constraints with a budget without its clock arrival,STANDALONE_STEP=prove \
+		STANDALONE_MODE=func STANDALONE_CORNER=slow STANDALONE_VIEWS=$(HANDOFF) \
+		STANDALONE_WORK=$(HANDOFF_WORK)/standalone_sdc STANDALONE_PROVE_SDC=$(BAD)/budget_without_latency.sdc \
+		$(OPENROAD) scripts/standalone_sdc.tcl,$(BAD)/budget_without_latency.log,^standalone sdc: (port desc_.* MISS|func at slow.* [1-9][0-9]* differ))
+	sed -f tests/cases/lef_abstract_obstruction_on_track.sed $(HANDOFF)/lfe.lef > $(BAD)/obstruction_on_track.lef
+	$(call expect_refusal,an abstract with an obstruction on the reserved tracks,$(PYTHON_EXE) \
+		scripts/check_lef_abstract.py $(BAD)/obstruction_on_track.lef $(HANDOFF)/lfe.def $(HANDOFF)/lfe.gds \
+		$(ABSTRACT_INPUTS),$(BAD)/obstruction_on_track.log,FAIL reserved_tracks|obstruction in a reserved corridor)
+	python3 tests/cases/lef_abstract_pin_moved.py $(HANDOFF)/lfe.lef $(BAD)/pin_moved.lef
+	$(call expect_refusal,an abstract with a pin moved,$(PYTHON_EXE) scripts/check_lef_abstract.py \
+		$(BAD)/pin_moved.lef $(HANDOFF)/lfe.def $(HANDOFF)/lfe.gds $(ABSTRACT_INPUTS),$(BAD)/pin_moved.log,FAIL pins|pin: )
+	$(PYTHON_EXE) tests/cases/lef_abstract_obstruction_removed.py $(HANDOFF)/lfe.lef $(HANDOFF)/lfe.gds \
+		$(BAD)/obstruction_removed.lef met3
+	$(call expect_refusal,an abstract with an obstruction taken out,$(PYTHON_EXE) scripts/check_lef_abstract.py \
+		$(BAD)/obstruction_removed.lef $(HANDOFF)/lfe.def $(HANDOFF)/lfe.gds $(ABSTRACT_INPUTS),$(BAD)/obstruction_removed.log,FAIL cover_met3|met3 shape not covered)
+	$(PYTHON_EXE) tests/cases/lef_abstract_wire_on_track.py $(BUILD)/rules/reserved_tracks.tcl $(HANDOFF)/lfe.gds \
+		$(BAD)/wire_on_track.gds
+	$(call expect_refusal,a block with a met4 wire on a reserved track against its abstract,$(PYTHON_EXE) \
+		scripts/check_lef_abstract.py $(HANDOFF)/lfe.lef $(HANDOFF)/lfe.def $(BAD)/wire_on_track.gds \
+		$(ABSTRACT_INPUTS),$(BAD)/wire_on_track_check.log,FAIL cover_met4|met4 shape not covered)
+	$(call expect_refusal,an abstract drawn from a block with a met4 wire on a reserved track,$(PYTHON_EXE) \
+		scripts/lef_abstract.py $(HANDOFF_WORK)/lfe_pins.lef $(BAD)/wire_on_track.gds $(HANDOFF)/lfe.def \
+		$(BAD)/wire_on_track.lef $(ABSTRACT_INPUTS),$(BAD)/wire_on_track_abstract.log,in the opening of a reserved track)
+	cp -as $(abspath $(HANDOFF)) $(BAD)/views
+	rm -f $(BAD)/views/manifest.csv $(addprefix $(BAD)/views/,$(shell grep -v '^#' tests/cases/handoff_missing_views.txt))
+	$(call expect_refusal,a hand-off folder with views missing,python3 scripts/handoff_manifest.py $(BAD)/views \
+		$(BAD)/manifest.csv,$(BAD)/missing_views.log,missing view)
+	@echo "handoff: every bad case was refused"
+	touch $@
+
+# Checks of the views alone
+.PHONY: handoff-checks
+handoff-checks: $(HANDOFF_CHECKS)
+
+# Write the manifest of the checked views
+# The stamps of the stages that built the block show whether its sources are those of the commit.
+BLOCK_STAMPS := $(foreach stage,synth kit rules floorplan pdn place cts scan_hold route clock_balance scan_repair \
+	timing_repair final,$(BUILD)/$(stage)/inputs.sha256)
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-selftest
+	python3 scripts/handoff_manifest.py $(HANDOFF) --stamps $(BLOCK_STAMPS)
+	du -ah $(HANDOFF) | sort -k2
 
 FORCE:
 

@@ -1,7 +1,5 @@
 # Hand-off views
 source flow/settings.tcl
-source flow/pin_access.tcl
-source $rules_dir/reserved_tracks.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
@@ -22,8 +20,9 @@ read_liberty $macro_lib
 set design_file [stage_file final odb]
 puts "handoff: $design_file at the $corner corner, $corner_name"
 read_db $design_file
-set handoff_dir $build_dir/handoff
-file mkdir $handoff_dir
+set handoff_dir [setting_from_env HANDOFF_DIR $build_dir/handoff]
+set work_dir [setting_from_env HANDOFF_WORK $build_dir/handoff_work]
+file mkdir $handoff_dir $work_dir
 
 # Copy the functional constraints without the input drivers
 # The timing model counts the clock port's driving cell into every arc, so the views are written from
@@ -47,7 +46,7 @@ set view_sdc_text [join $kept "\n"]
 if {[string first set_driving_cell $view_sdc_text] >= 0} {
     error "handoff: $sdc_file sets a driving cell that was not removed"
 }
-set view_sdc $handoff_dir/lfe_func_without_drivers.sdc
+set view_sdc $work_dir/lfe_func_without_drivers.sdc
 set output [open $view_sdc w]
 puts -nonewline $output $view_sdc_text
 close $output
@@ -68,36 +67,11 @@ set lib_file $handoff_dir/lfe_$corner_name.lib
 write_timing_model -library_name lfe_$corner_name -cell_name lfe $lib_file
 puts "handoff: wrote $lib_file"
 
-# Write the abstract, the netlist and the constraints in the typical session
+# Write the pins and the netlists in the typical session
+# The pins' LEF is only an input of the abstract, whose obstructions are drawn from the GDS.
 if {$corner eq "typical"} {
-    # Drop the blockages on the reserved tracks
-    # The routing blockages that keep the block's wires off the reserved tracks would pass into the abstract
-    # and close the tracks to the chip's buses. They are dropped in this session only. The abstract keeps
-    # every shape as drawn, because shapes grown to merge close the tracks as well.
-    set block [ord::get_db_block]
-    set tracks [reserved_tracks $block $reserved_layer $reserved_every $reserved_phase $reserved_width]
-    set half [expr {[dict get $tracks width] / 2}]
-    set die [$block getDieArea]
-    set reserved_xs [reserved_xs_between $tracks [$die xMin] [$die xMax]]
-    set dropped 0
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        set x [expr {[$box xMin] + $half}]
-        if {[[$box getTechLayer] getName] eq $reserved_layer && [$box xMax] - [$box xMin] == 2 * $half
-                && [lsearch -exact -integer $reserved_xs $x] >= 0} {
-            odb::dbObstruction_destroy $obstruction
-            incr dropped
-        }
-    }
-    if {$dropped == 0} {
-        error "handoff: no routing blockage found on the reserved tracks"
-    }
-    puts "handoff: $dropped blockages on the reserved tracks left out of the abstract"
-
-    # Write the abstract, the netlist and the constraints
-    # The constraints are the functional ones as the timing views were written, without the input drivers.
-    write_abstract_lef -bloat_factor 0 $handoff_dir/lfe.lef
+    write_abstract_lef -bloat_occupied_layers $work_dir/lfe_pins.lef
     write_verilog $handoff_dir/lfe.v
-    write_sdc $handoff_dir/lfe.sdc
-    puts "handoff: wrote lfe.lef, lfe.v and lfe.sdc in $handoff_dir"
+    write_verilog -include_pwr_gnd $handoff_dir/lfe_pwr.v
+    puts "handoff: wrote $work_dir/lfe_pins.lef, and lfe.v and lfe_pwr.v in $handoff_dir"
 }
