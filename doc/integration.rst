@@ -1,39 +1,21 @@
 Pune-LFE integration notes
 ==========================
 
-Pune-LFE is delivered as one hardened sky130hd block, ``lfe``, with its ten SRAM macros inside. You place it
-between the header parser on its west side and the queue manager on its east side, with the chip's clock spine
-ending at its south-west corner.
+Pune-LFE comes to you as one hardened sky130hd macro, ``lfe``, 3,328.56 by 2,224.96 µm with its ten SRAM macros
+inside. You place it between the header parser on its west side and the queue manager on its east side, with the
+chip's clock spine ending at its south-west corner, where its clock pin is. Behaviour at the ports and registers
+is specified in the interface document, and the sizes, pipeline and clocking in the plan.
+
+Figures are from the routed block of run R57, the build of commit 11a3b03, unless a row names another run. On
+the flow's extraction its final stage reads +0.16 ns of setup and +0.10 ns of hold. The whole sign-off run on this
+block, R58, is recorded in ``runs/r16_signoff.rst``, and these notes give none of its results. Figures that rest
+on the SRAM's typical-only timing view or on an abstract are marked as estimates.
 
 Views
 -----
 
-``make final`` builds the views from a clean checkout into ``build/lfe/final/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - layout
-     - ``lfe.gds``, with the kit's cell and SRAM layouts merged in
-   * - placed and routed database
-     - ``lfe.def``, ``lfe.odb``
-   * - netlist
-     - ``lfe.v``
-   * - constraints
-     - ``constraints/lfe_func.sdc`` and ``constraints/lfe_scan_shift.sdc``
-   * - manufacturability rule script
-     - ``scripts/check_rules.tcl``, with the set-up script ``flow/rules.tcl`` that writes the rules from the kit
-
-The sign-off command writes the SPEF of each corner under ``build/signoff/lfe/parasitics/``. The LEF and
-Liberty abstract comes with the hand-off views below.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views for chip integration into ``build/lfe/handoff/``, from the routed block of
-``make final``. With the rule scripts above, they are the set that the die team takes.
+``make handoff`` writes the views into ``build/lfe/handoff/`` from the routed block that ``make final`` leaves in
+``build/lfe/final/``, checks them, and writes the manifest last.
 
 .. list-table::
    :header-rows: 1
@@ -41,80 +23,719 @@ Hand-off views
    * - File
      - Contents
    * - ``lfe.gds``
-     - copy of the routed block's layout
+     - merged GDS, the routed block with the kit's cell and SRAM layouts in it
+   * - ``lfe.def``
+     - the routed block, which the rule check reads
    * - ``lfe.lef``
-     - abstract: outline, pins with their antenna figures, and obstructions
+     - abstract with the outline, the pins and obstructions on met1 to met5
    * - ``lfe.v``
-     - netlist of the routed block
-   * - ``lfe.sdc``
-     - functional constraints, as the timing views were written
-   * - ``lfe_ss_100C_1v60.lib`` and ``.spef``
-     - timing view and parasitics at the slow corner, ss, 1.60 V, 100 °C
-   * - ``lfe_tt_025C_1v80.lib`` and ``.spef``
-     - timing view and parasitics at the typical corner, tt, 1.80 V, 25 °C
-   * - ``lfe_ff_n40C_1v95.lib`` and ``.spef``
-     - timing view and parasitics at the fast corner, ff, 1.95 V, -40 °C
+     - final netlist
+   * - ``lfe_pwr.v``
+     - final netlist with the supply pins of every cell and macro connected to ``VPWR`` and ``VGND``
+   * - ``lfe_ss_100C_1v60.lib``, ``lfe_tt_025C_1v80.lib``, ``lfe_ff_n40C_1v95.lib``
+     - Liberty model of the cell ``lfe`` at each corner, functional mode
+   * - ``lfe_ss_100C_1v60.spef``, ``lfe_tt_025C_1v80.spef``, ``lfe_ff_n40C_1v95.spef``
+     - parasitics of the routed block at each corner
+   * - ``lfe_func_standalone.sdc``, ``lfe_scan_shift_standalone.sdc``
+     - stand-alone constraints of each mode
+   * - ``rules/``
+     - the rule scripts, with the settings, macro views and rules that they read (see Rule scripts)
+   * - ``manifest.csv``
+     - view, corner, commit, state of the working tree and SHA-256 checksum of every file above
 
-Each Liberty file holds one cell, ``lfe``, written from the routed block with the flow's own extraction. Its
-arcs are therefore the block's own figures, in the functional mode with ``scan_en`` and ``scan_mode`` at 0.
-Each corner is written in a session of its own, so that the fast view keeps the fast clock-to-output and a hold
-miss at the top stays visible. The views are written without the input drivers of the constraints, because the
-model would count the driver of ``clk`` into every arc. Your own drivers are timed at the top.
+Each Liberty model is written in a session that loads only its own corner, so the fast model keeps the fast
+clock-to-output and a hold miss at the top stays visible. The constraints that the models are written from have
+no driving cells, because the model would otherwise count the driver of ``clk`` into every arc, and your own
+drivers are timed at the top. The models describe the functional mode, with ``scan_en`` and ``scan_mode`` at 0.
+To time scan shift at the top, use the netlist, the SPEF and the ``scan_shift`` constraints.
 
-Where a path crosses an SRAM macro, its arc rests on the macro's typical-only view at every corner, and its
-figures are estimates. No port path of the block reaches a macro within one cycle today, and none of the arcs
-crosses one. The arcs carry no OCV derate, and you apply the chip's own derate to the cell. The models also
-leave out the exceptions that end at a named point, such as the bound on ``scan_out``. ``lfe.sdc`` holds them
-in plain SDC, with the port budgets worked out against the block's clock tree.
+The LEF obstructions are drawn from the GDS and merged on a 4 µm grid. They cover every shape of the block on met1
+to met5 and leave each reserved met4 track open 0.9 µm wide outside the macros (the 0.3 µm wire and its spacing on
+each side), so that your router can run the chip's buses across the block (see Reserved tracks and met5). The 408
+signal pins that reach a cell carry their antenna figures. The 39 unused ``desc_data`` pins (see Pins) carry none.
 
-The SPEF files hold the same extraction. The flow has one set of RC rules for every corner, and the three files
-differ only in rounding. For flat timing with the sign-off corners' RC, take the SPEF that the sign-off command
-writes.
+The SPEF files are extracted by the flow with each corner's rules of the kit. Sign-off extracts in another way and
+reads more clock latency (see Limits and what was not checked), so for flat timing of the clock tree you should
+extract the block again the way sign-off does.
 
-The abstract lists every shape as drawn, which makes it about 300 MB, because shapes merged into larger
-obstructions would close the reserved met4 tracks. It leaves those tracks open outside the macros, so that your
-router can run the chip's buses over the block.
+The stand-alone SDC of each mode is the project's constraints of that mode, with the sign-off command's
+``at_mean_arrival`` replaced by the clock arrivals that the port budgets refer to, written out for each corner,
+and with no driving cell. You set ``lfe_corner`` to ``ss``, ``tt`` or ``ff`` before you read one (``ss`` if
+unset).
 
-Pins and supplies
------------------
+The manifest records the commit checked out when it is written, whether the working tree was clean, and whether
+the sources that the block's stages stamped are those of that commit. For R57 it records commit 11a3b03, a working
+tree with 22 paths changed or untracked, and all 40 stamped sources as in the commit.
+
+Checks of the views
+^^^^^^^^^^^^^^^^^^^
+
+``make handoff`` writes the manifest only after these checks pass, and after each check has refused a spoiled
+copy of its view (a setup arc 100 ps late, a moved pin, an obstruction on a reserved track or taken out, a met4
+wire on a reserved track, a budget without its clock arrival, views missing). The logs are in
+``build/lfe/handoff_work/``.
+
+.. list-table:: Hand-off checks of R57
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Log
+   * - Liberty model of each corner against the flat block (netlist, SPEF, stand-alone SDC), for setup and hold
+       at every port and clock latency at the registers, within 25 ps
+     - 790 pairs at each corner, worst difference 0.008 ns at ss, 0.005 ns at tt, 0.004 ns at ff
+     - ``timing_abstract_slow.log``, ``timing_abstract_typical.log``, ``timing_abstract_fast.log``
+   * - LEF abstract against the DEF and the GDS, for size, pins and antenna figures, no obstruction in the 905
+       reserved track openings, and every met1 to met5 shape of the GDS covered
+     - pass, 0 uncovered pieces on each layer
+     - ``lef_abstract_check.log``
+   * - stand-alone SDC against the project's constraints, with every port and port group timed with both in each
+       mode and corner, within 1 ps
+     - pass, 0 of 447 ports differ
+     - ``standalone_sdc.log``
+   * - rule scripts run from a copy of ``rules/``, where the set-up must write the copied rules again and the
+       check must pass on ``lfe.def``
+     - same rules written, check passed
+     - ``rules_run/setup.log``, ``rules_run/check.log``
+
+In the timing model check, ``rst_n`` and ``presetn`` are compared less the capture clock's latency (see Limits and
+what was not checked).
+
+Rule scripts
+^^^^^^^^^^^^
+
+``rules/flow/rules.tcl`` reads the installed kit and writes the reserved track rule, the padding of one site on
+each side of every cell with six or more signal pins, and the met4 to met5 layer range of the clock trunk nets.
+``rules/scripts/check_rules.tcl`` reads a routed block and reports wiring on reserved tracks, the share of
+clock-trunk length on met4 and met5 (at least 90%), padding, and any signal net on met5, and fails on any miss.
+``rules/rules/`` holds the rules as the set-up wrote them for this block.
+
+Set ``PDK_ROOT`` to the folder that holds ``sky130A`` and ``FLOW_HOME`` to the OpenROAD flow folder that holds
+``platforms/sky130hd``, then run the set-up from the ``rules/`` folder. It writes
+``OUT/rules/reserved_tracks.tcl``, ``padding.tcl`` and ``clock_trunk.tcl``::
+
+    cd rules
+    PNR_DIR=OUT openroad -exit -threads 4 flow/rules.tcl
+
+The check runs in a session of the project's router (see ``tools/README.rst``), from the ``rules/`` folder, with
+``PNR_DIR=.``, ``PNR_SDC`` naming ``lfe_func_standalone.sdc`` and ``CHECK_DESIGN`` naming the routed DEF, as
+``make handoff`` runs it. It does not run in openroad 26Q2, whose Tcl lacks the odb wire shape iterator
+(``odb::dbWireShapeItr``) that the check walks the wires with. On R57 it reports 0 wire shapes on reserved
+tracks, 94.1% of 273,638 µm of trunk wire on met4 and met5, 0 signal nets on met5 and 0 sides without padding on
+2,827 cells.
+
+Pins
+----
+
+Positions are pin centres, in µm from the die's lower-left corner, as in the final DEF of R57. South pins are met2
+rectangles 0.14 µm wide and 0.49 µm deep from the die edge, at a pitch of 2.76 µm. West and east pins are met3
+rectangles 0.80 µm deep and 0.30 µm wide, at a pitch of 2.04 µm. Buses run in bit order with bit 0 at the lower
+coordinate.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
-   * - west
-     - ``desc_valid``, ``desc_ready``, ``desc_data``, on met3
-   * - east
-     - ``result_valid``, ``result_ready``, ``result_data``, on met3
+     - Position (µm)
    * - south
-     - ``clk`` at the south-west corner, ``rst_n``, ``pclk``, ``presetn``, the APB pins and the scan pins, on met2
+     - met2
+     - ``clk``
+     - x 31.05
+   * - south
+     - met2
+     - ``rst_n``, ``pclk``, ``presetn``
+     - x 33.81, 36.57, 39.33
+   * - south
+     - met2
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - x 42.09, 44.85, 47.61
+   * - south
+     - met2
+     - ``apb_paddr[15:0]``
+     - x 50.37 to 91.77
+   * - south
+     - met2
+     - ``apb_pwdata[31:0]``
+     - x 94.53 to 180.09
+   * - south
+     - met2
+     - ``apb_prdata[31:0]``
+     - x 182.85 to 268.41
+   * - south
+     - met2
+     - ``apb_pready``, ``apb_pslverr``
+     - x 271.17, 273.93
+   * - south
+     - met2
+     - ``scan_en``, ``scan_mode``
+     - x 276.69, 279.45
+   * - south
+     - met2
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 282.21 to 3,214.25, one pair by each chain (see Scan)
+   * - west
+     - met3
+     - ``desc_valid``, ``desc_ready``
+     - y 915.62, 917.66
+   * - west
+     - met3
+     - ``desc_data[239:0]``
+     - y 919.70 to 1,407.26
+   * - east
+     - met3
+     - ``result_valid``, ``result_ready``
+     - y 1,013.54, 1,015.58
+   * - east
+     - met3
+     - ``result_data[95:0]``
+     - y 1,017.62 to 1,211.42
    * - west and east
-     - ``VPWR`` and ``VGND`` on met5 straps, where the chip grid joins the block
+     - met5
+     - ``VGND``, ``VPWR``
+     - the ends of the met5 straps (see Supplies)
 
-The block's own static drop is allowed 2.5% of the supply on each rail, with 8 mW for each SRAM macro. The block
-is one level, so that budget is not shared with a level inside it. Your grid must feed the met5 pins on both
-side edges.
-
-Clocks, resets and modes
-------------------------
-
-``clk`` runs at 78.125 MHz and ``pclk`` at 50 MHz, asynchronous to each other. Both resets assert
-asynchronously and are released through synchronizers inside the block, so you can drive them from any source.
-In scan shift both clock pins run at 25 MHz in phase, ``scan_mode`` and ``scan_en`` are 1, and the eight chains
-run from ``scan_in`` to ``scan_out``. Chain 0 starts with the ``pclk`` flops and a lockup latch.
-
-Inputs that are never read
---------------------------
+Every input that the block reads drives one buffer or delay cell (two cells for ``scan_en``, and the root inverter
+of its tree for ``clk`` and ``pclk``), and 70 of them also carry an antenna diode. Every output is driven by a
+buffer. These counts are from the final netlist of R57.
 
 The traffic class and TTL of both label stack entries, the second entry's bottom-of-stack bit and the VLAN tag
-control information reach no logic, as the interface document says. Their pins are present and may be tied or
-left driven.
+control information (``desc_data`` bits 219:217, 215:208, 187:176 and 63:48) reach no logic, as the interface
+document's Descriptor section says. Their pins are present, and you may tie them or leave them driven.
 
-Manufacturability rules
------------------------
+Port budgets
+------------
 
-The block keeps one met4 track in four free outside the macros, for the chip's own buses. The reserved tracks
-lie at ``0.46 + 4k x 0.92`` µm from the die origin, in the kit's met4 track grid. Clock trunks run on met4 and met5,
-and every cell with six or more signal pins has one site of padding on each side. ``scripts/check_rules.tcl``
-reports all three on a routed database, and a signal net on met5, and fails on any miss.
+The budgets are the share of the cycle that lies outside the block. They count from the clock's arrival at a
+register of the block near its mean arrival, not from the edge at the clock pin: early arrival for the minimum,
+late for the maximum. Inputs are taken as driven by ``sky130_fd_sc_hd__buf_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Mode
+     - Clock
+     - Delay, max and min (ns)
+     - Load (fF)
+   * - ``desc_valid``, ``desc_data``
+     - in
+     - ``func``
+     - ``clk``
+     - 5.1, 0
+     -
+   * - ``desc_ready``
+     - out
+     - ``func``
+     - ``clk``
+     - 5.1, 0
+     - 10
+   * - ``result_ready``
+     - in
+     - ``func``
+     - ``clk``
+     - 6.4, 0
+     -
+   * - ``result_valid``, ``result_data``
+     - out
+     - ``func``
+     - ``clk``
+     - 6.4, 0
+     - 20
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - ``func``
+     - ``pclk``
+     - 9.0, 0
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - ``func``
+     - ``pclk``
+     - 9.0, 0
+     - 10
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - in
+     - ``scan_shift``
+     - ``clk``
+     - 9.0, 0
+     -
+   * - ``scan_out``
+     - out
+     - ``scan_shift``
+     - ``clk``
+     - 9.0, 0
+     - 10
+
+The other ports carry bounds, not budgets. In ``func``, ``rst_n`` is bounded to 12.8 ns and ``presetn`` to
+20.0 ns from the pin, without clock latency and without a hold check, and ``scan_out`` to 12.8 ns. ``scan_en``,
+``scan_mode`` and ``scan_in`` are held at 0. In ``scan_shift``, the descriptor, result and APB inputs are held at
+0, ``rst_n``, ``presetn``, ``scan_en`` and ``scan_mode`` at 1, and the descriptor, result and APB outputs are
+bounded to 40 ns. Of the scan inputs, only ``scan_in`` is therefore timed against its budget.
+
+The arrivals that the budgets count from are these, from an ideal edge at the clock pin as in the timing
+abstract. An input with a budget of 5.1 ns at ss may therefore reach ``desc_data`` up to 2.903 + 5.1 = 8.00 ns
+after the edge at the block's ``clk`` pin. They are the values that ``lfe_func_standalone.sdc`` of R57 uses,
+rounded to 1 ps.
+
+.. list-table:: Reference arrivals of the port budgets of R57, ``func`` (ns)
+   :header-rows: 1
+
+   * - Clock
+     - ss early, late
+     - tt early, late
+     - ff early, late
+   * - ``clk``
+     - 2.626, 2.903
+     - 1.419, 1.568
+     - 0.950, 1.050
+   * - ``pclk``
+     - 2.458, 2.717
+     - 1.367, 1.511
+     - 0.926, 1.023
+
+The ``scan_shift`` budgets count from the arrival of ``clk`` in the same way. ``make handoff`` measured them in
+``scan_shift`` at each corner of R57 and found the same registers and arrivals as in ``func``, since the tree is
+the same in both modes, so ``lfe_scan_shift_standalone.sdc`` carries the ``clk`` row above.
+
+Clocks
+------
+
+The block has two clocks, each with a tree of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``scan_shift``
+   * - ``clk``
+     - south, x 31.05 µm
+     - 12.8 ns (78.125 MHz)
+     - 40 ns, in phase with ``pclk``
+   * - ``pclk``
+     - south, x 36.57 µm
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - 40 ns, in phase with ``clk``
+
+Setup uncertainty is 0.4 ns and hold uncertainty 50 ps on every clock and mode, and the constraints derate cells
+and nets by 5% and the SRAM macros by 10%. The paths between ``clk`` and ``pclk`` in ``func`` are bounded to one
+period of the receiving clock and carry no hold check, because every crossing goes through a two-flop
+synchronizer or is qualified by one.
+
+The ``clk`` tree runs from a root inverter at the pin up the west edge, through a trunk inverter on each of two
+trunks, to a west hub at 1,000 x 1,200 µm and an east hub at 2,300 x 1,150 µm in the band between the macro rows.
+``pclk`` has a small tree of its own at the south-west, with delay buffers at its root that bring its mean arrival
+near that of ``clk``, since both are driven in phase in scan shift.
+
+.. list-table:: Clock tree of R57 (clock tree stage log)
+   :header-rows: 1
+
+   * - Part
+     - Count
+   * - trunk inverters
+     - 2, at 31 x 1,090 µm and 596 x 1,150 µm
+   * - regions around the west hub
+     - 209, in 72 sectors
+   * - regions around the east hub
+     - 79, in 21 sectors
+   * - hub buffers, spine drivers, region inverters
+     - 31, 93, 288
+   * - leaf buffers
+     - 215
+   * - clock gate copies
+     - 6,203
+   * - ``pclk`` delay buffers
+     - 8
+
+To keep the port budgets as they stand, your tree must deliver the clock to the block's pin earlier than to
+your own registers at the block's ports, by about the block's mean arrival at each corner. The table gives the
+arrival at the block's sinks from an edge at the pin: the earliest early arrival, the mean of the registers'
+arrivals, and the latest late arrival, over every register and macro clock pin. The first three columns take an
+ideal edge at the pin, as the timing model and the stand-alone SDC do. The last three take the ``buf_4`` driver of
+the project's constraints on the clock pin.
+
+.. list-table:: Clock arrival at the block's sinks, R57 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Earliest, ``buf_4``
+     - Mean, ``buf_4``
+     - Latest, ``buf_4``
+   * - ``clk``
+     - ss
+     - 2.338
+     - 2.765
+     - 3.187
+     - 2.585
+     - 3.024
+     - 3.459
+   * - ``clk``
+     - tt
+     - 1.251
+     - 1.494
+     - 1.719
+     - 1.388
+     - 1.638
+     - 1.871
+   * - ``clk``
+     - ff
+     - 0.833
+     - 1.000
+     - 1.152
+     - 0.927
+     - 1.099
+     - 1.256
+   * - ``pclk``
+     - ss
+     - 2.356
+     - 2.589
+     - 2.763
+     - 2.600
+     - 2.845
+     - 3.032
+   * - ``pclk``
+     - tt
+     - 1.323
+     - 1.436
+     - 1.526
+     - 1.452
+     - 1.572
+     - 1.670
+   * - ``pclk``
+     - ff
+     - 0.902
+     - 0.974
+     - 1.034
+     - 0.987
+     - 1.063
+     - 1.128
+
+These arrivals were timed for these notes by openroad on the final DEF of R57, with the SPEF of ``make handoff``
+and with the functional constraints, once without and once with their driving cells. They come from no script of
+the project. The reference registers that these sessions found have the arrivals of the stand-alone SDC.
+
+The project's clock report (``make clock-report``) judges insertion, the latest late arrival, and skew, the
+spread of the late arrivals, with the ``buf_4`` driver of the constraints on the clock pin. It extracts the block
+in its own session, and reads within 1 ps of the last three columns above.
+
+.. list-table:: Clock report of R57 (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion
+     - Skew
+   * - ``clk``
+     - ss
+     - 3.460
+     - 0.602
+   * - ``clk``
+     - tt
+     - 1.871
+     - 0.336
+   * - ``clk``
+     - ff
+     - 1.257
+     - 0.232
+   * - ``pclk``
+     - ss
+     - 3.032
+     - 0.158
+   * - ``pclk``
+     - tt
+     - 1.670
+     - 0.064
+   * - ``pclk``
+     - ff
+     - 1.128
+     - 0.037
+
+The specification's limits are 3.6 ns of insertion and 0.7 ns of skew, and the report passes at every corner.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are active low, assert asynchronously and
+are released through a reset synchronizer in their own domain, whose output rises on the second rising edge of its
+clock after the reset input rises. You can therefore drive them from any source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What happens
+   * - ``rst_n``
+     - The MAC table, the CAM and both context tables are emptied, and every register and counter returns to its
+       reset value. Frames in flight and results not yet taken are lost, and the learn queue is emptied.
+       ``desc_ready`` and ``result_valid`` are low during the reset. After the release the block clears every
+       table in about 520 cycles and then raises ``desc_ready``. While the core is in reset or clearing, APB
+       accesses to it complete at once with ``apb_pslverr`` and have no effect.
+   * - ``presetn``
+     - The APB access in progress is abandoned, and ``apb_pready`` is low while ``presetn`` is low. A table access
+       or command that the core had already started is completed in the core, and the handshake between the
+       domains returns to idle before the next access is taken. Lookups, learning and aging go on.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 78.125 MHz, ``pclk`` 50 MHz, asynchronous
+     - through the synchronizers
+   * - ``scan_shift``
+     - 1
+     - 1
+     - both 25 MHz, in phase
+     - held released, synchronizers bypassed
+
+With ``scan_mode`` at 1 the reset synchronizers pass both resets straight through, so the tester controls them.
+With ``scan_en`` at 1 every scan flop takes its scan input and every clock gate is open. There is no capture mode
+of its own. A capture cycle, with ``scan_en`` at 0 and ``scan_mode`` at 1, is neither constrained nor simulated
+by the project.
+
+Scan
+----
+
+The block has eight chains of ``sky130_fd_sc_hd`` scan flops, 12,468 flops in all, balanced to within one flop.
+Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain inverts the data on the way. Chain 0 begins
+with the 100 ``pclk`` flops of the APB slave, then a lockup latch that holds the last of them through the high
+phase of ``pclk``, then ``clk`` flops. The chains were traced on the final netlist of R57, and each has an even
+number of inverting cells between any two flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - ``scan_in`` x (µm)
+     - First flop
+     - Last flop
+     - ``scan_out`` x (µm)
+   * - 0
+     - 1,559
+     - 282.21
+     - ``u_apb.apb_prdata[8]``
+     - ``u_cam.g_entry[50].entry_fields[8]``
+     - 320.85
+   * - 1
+     - 1,559
+     - 527.85
+     - ``u_cam.g_entry[59].entry_fields[30]``
+     - ``u_cam.g_entry[56].entry_fields[30]``
+     - 734.39
+   * - 2
+     - 1,559
+     - 940.93
+     - ``u_apb.access_address[1]``
+     - ``u_apb.access_address[8]``
+     - 1,147.47
+   * - 3
+     - 1,559
+     - 1,354.47
+     - ``u_apb.access_write_data[4]``
+     - ``u_apb.access_write_data[8]``
+     - 1,561.01
+   * - 4
+     - 1,558
+     - 1,767.55
+     - ``u_learn.port0_write_data[2]``
+     - ``u_learn.port0_write_data[5]``
+     - 1,974.09
+   * - 5
+     - 1,558
+     - 2,181.09
+     - ``u_apb.response_data[22]``
+     - ``u_apb.busy``
+     - 2,387.63
+   * - 6
+     - 1,558
+     - 2,594.17
+     - ``u_apb.response_data[18]``
+     - ``u_mac_table.g_macro[3].write_copy[6]``
+     - 2,800.71
+   * - 7
+     - 1,558
+     - 3,007.71
+     - ``u_mac_table.g_macro[3].port0_word[14]``
+     - ``u_mac_table.g_macro[3].port0_word[1]``
+     - 3,214.25
+
+A full load or unload therefore takes 1,559 shift cycles. Each flop name carries the suffix that synthesis gave
+it, such as ``$_DFF_P_``.
+
+Supplies
+--------
+
+``VPWR`` and ``VGND`` are the block's only supplies, 1.8 V nominal, and the SRAM macros' ``vccd1`` and ``vssd1``
+are joined to them inside. Met5 straps run east and west across the whole block, 3.2 µm wide, and both ends of
+every strap are a pin on the die edge. Feed the pins on both the west and the east edge, because the block's IR
+drop was computed with the supply entering there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps on the 68 µm pitch, y (µm)
+     - Straps over the macro rows' rings, y (µm)
+     - Pins on each side edge
+   * - ``VGND``
+     - 27.88 + 68\ *k* up to 2,203.88, less 231.88, 911.88, 1,115.88 and 1,319.88
+     - 230.71, 909.35, 1,313.27, 1,991.91
+     - 33
+   * - ``VPWR``
+     - 61.88 + 68\ *k* up to 2,169.88
+     - 234.11, 905.95, 1,316.67, 1,988.51
+     - 36
+
+The straps over the rings join the supply rings along the top and bottom edges of each macro row, and their pins
+are 1.74 µm tall instead of 3.2 µm. The ground strap at 1,115.88 µm is left out to make room for the clock trunk
+along the band between the macro rows.
+
+The static IR drop inside the block must stay within 2.5% of the supply on each rail (45 mV at 1.8 V), counted
+from its met5 pins, with 8 mW for each SRAM macro. This is the block's share: the drop in your grid up to those
+pins adds to it, so your budget for the chip's grid must leave the 2.5% to the block. The IR drop of R57 is
+checked in the sign-off run R58. The last figures in these notes are those of run R47 in the sign-off run R48,
+1.02% (18.3 mV) on ``VGND`` and 0.87% on ``VPWR``, with 170.5 mW of power on the workload run. Both figures are
+estimates, because the macros' power is the assumed 8 mW and their timing view is typical only.
+
+Reserved tracks and met5
+------------------------
+
+One met4 track in four is kept free of the block's wiring across the whole die, outside the macros, for the
+chip's own buses. Met4 runs north and south, so these tracks cross the block from the south edge to the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - met4 track grid
+     - pitch 0.92 µm, first track at x 0.46 µm
+   * - reserved tracks
+     - x = 0.46 + 3.68\ *k* µm, *k* = 0 to 904, the last at 3,327.18 µm
+   * - width kept free
+     - 0.30 µm, the least met4 width, centred on the track
+   * - across the macros
+     - not free; the macro's own metal blocks the track over its outline
+
+A reserved track that crosses a macro is free only above and below it. The 227 tracks that run free from edge
+to edge lie in these ranges of x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (µm)
+     - Tracks
+   * - 0.46 to 136.62
+     - 38
+   * - 556.14 to 666.54
+     - 31
+   * - 1,086.06 to 1,185.42
+     - 28
+   * - 1,604.94 to 1,722.70
+     - 33
+   * - 2,142.22 to 2,237.90
+     - 27
+   * - 2,657.42 to 2,778.86
+     - 34
+   * - 3,198.38 to 3,327.18
+     - 36
+
+The lower macro row spans y 228.48 to 911.58 µm and the upper one y 1,311.04 to 1,994.14 µm. Over the ingress
+context macro (x 138.00 to 554.54 µm) the tracks are also free above the lower row, and over the egress context
+macro (x 2,780.24 to 3,196.78 µm) below the upper row.
+
+Met5 carries only the block's power straps and its clock trunks. The block's signal nets stay on met1 to met4,
+and its met4 power straps lie between the reserved tracks. Route none of your own wiring over the block on met5
+except where the LEF leaves it open. The rule scripts of the hand-off (see Rule scripts) let you build and check
+the same rules at the chip level.
+
+What you do at the chip level
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - What to do
+   * - fill and density
+     - The GDS holds no metal fill, and the block's DRC in the sign-off run R48 did not check density. Insert fill
+       over the block with the rest of the die, and check density on the whole chip.
+   * - LVS
+     - The block's LVS in R48 passed with the SRAM macros as black boxes. At the chip level, compare the layout with
+       the netlist with supply pins and the SRAM's own netlist from the kit in place of each black box.
+   * - antennas
+     - The block's antenna check covers its own nets. A chip net that ends on a block pin also sees the gate of
+       the cell behind the pin, and on 70 inputs an antenna diode, so check antennas across the block edge on
+       the chip's nets.
+   * - timing
+     - Time the block with the Liberty model of each corner against the port budgets above. For flat timing use
+       the netlist, the SPEF and the stand-alone SDC, and time ``rst_n`` and ``presetn`` flat (see Limits and what
+       was not checked).
+   * - reserved tracks
+     - Route the chip's buses over the block on the reserved met4 tracks only, and run the rule scripts on the chip.
+
+Limits and what was not checked
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - What it means for you
+   * - rule check tool
+     - ``check_rules.tcl`` needs the project's router (see Rule scripts). On a chip built with openroad 26Q2 alone,
+       you can run the set-up but not the check.
+   * - functional mode only
+     - The Liberty models hold the functional mode, with ``scan_en`` and ``scan_mode`` at 0. Time scan shift flat
+       with the netlist, the SPEF and ``lfe_scan_shift_standalone.sdc``.
+   * - exceptions with ``-through`` or ``-to``
+     - The model writer leaves out every exception of the constraints that uses ``-through`` or ``-to``, and
+       warns so for each model. The model may therefore be tighter than the block. At the ports of R57 the
+       hand-off check still found it within 8 ps of the flat block at every corner.
+   * - ``rst_n`` and ``presetn``
+     - Their bounds of 12.8 ns and 20.0 ns leave out clock latency (``-ignore_clock_latency``), but the model's
+       check arcs hold it. On the model their setup slack therefore reads larger than on the flat block by the
+       clock arrival at the receiving register (see Clocks). Time these two pins flat, or take that arrival off.
+   * - manifest commit
+     - The manifest records the commit checked out when it is written, not the commit of each script that wrote a
+       view. For R57 it records 11a3b03 with 22 paths changed or untracked in the working tree, among them the
+       hand-off scripts. Its stamps show that the block itself was built from the sources of 11a3b03.
+   * - extraction
+     - The SPEF and every arrival and clock report figure above rest on the router's extraction. Sign-off
+       extracts in another way. On the final DEF of R57 at ss, openroad's extractor with sign-off's rules read
+       ``clk`` about 0.1 ns later (mean 2.871 ns, latest 3.314 ns, and 3.586 ns with the ``buf_4`` driver) and
+       ``pclk`` within 0.01 ns. Sign-off's own figures for R57 are those of R58.
+   * - SRAM timing view
+     - The SRAM macros have only a typical timing view, which every corner uses with a 10% derate. Every timing
+       figure of a path that starts or ends at a macro is an estimate, and the clock arrivals at the macro clock
+       pins take the pins' load from the same view. The IR drop and power figures rest on the assumed 8 mW for
+       each macro and are estimates.
+   * - abstract
+     - Chip-level timing with the Liberty model, and routing against the LEF, rest on an abstract of the block.
+       Their results are estimates until you time and check the block flat.
+   * - ``u_intake.s0_data`` in ``scan_shift``
+     - Timed by openroad in ``scan_shift`` at ss on the final DEF of R57 with the hand-off SPEF, the clock pins of
+       the 201 ``u_intake.s0_data`` flops get no arrival, though they get one in ``func``. The cause was not
+       found. The other 12,167 register clock pins have the earliest and latest arrivals of ``func``, and their
+       mean lies 0.002 ns lower.
+
+The timing model check reads the stand-alone SDC, derates included, for both the model and the flat block. The
+model is therefore checked with the derates of that SDC, and not with any others that you may set at the top.

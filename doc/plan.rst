@@ -242,11 +242,11 @@ count of stages.
      - the rest of its trunk to its hub, and that hub's buffers
    * - hub buffer, at its hub
      - ``clkbuf_16``
-     - about 26 west and 7 east
+     - about 24 west and 7 east
      - three spine drivers beside it
    * - spine driver, at its hub
      - ``clkinv_16``
-     - about 98
+     - about 93
      - its spine, the wire from the hub to its regions, at most 0.50 pF by estimate
    * - region inverter, at its region's middle
      - ``clkinv_16``
@@ -257,12 +257,14 @@ count of stages.
      - about 6,600
      - at most 10 registers within 60 µm (gate) or 16 within 80 µm (buffer), or one macro clock pin
 
-The west hub stands at 1,000 x 1,200 µm and the east hub at 2,400 x 1,150 µm, both in the band between the macro
+The west hub stands at 1,000 x 1,200 µm and the east hub at 2,300 x 1,150 µm, both in the band between the macro
 rows, and each region hangs on the nearer hub. Each trunk rises along the west edge and runs east along the band.
-Its trunk inverter stands 45% of the way from the pin, so that the root drives the shared rise and the two
-branches to the trunk inverters, and each trunk inverter the rest of its trunk and its hub buffers. The west
-trunk inverter carries about 1.3 mm of wire and 26 hub buffers, the east one about 2.2 mm and 7, so both see
-about 0.58 pF.
+Its trunk inverter stands halfway from the pin, so that the root drives the shared rise and the two branches to
+the trunk inverters, and each trunk inverter the rest of its trunk and its hub buffers. The west trunk inverter
+carries about 1.2 mm of wire and 24 hub buffers, the east one about 1.9 mm and 7, so both see about 0.54 pF.
+With the east hub at 2,400 µm and the trunk inverters 45% of the way (run R52), the east trunk inverter carried
+about 2.2 mm, and sign-off's extraction read 0.719 pF and 0.762 ns of slew at the east hub buffers, over the
+0.75 ns limit (run R53). The block of run R57 reads 0.720 ns there by the same extraction.
 
 Regions are cut by halving groups of leaf cells at the median across their longer side until each group's
 estimated load (its spanning wire at 0.20 fF/µm with 12% detour, and 4 fF a leaf cell) is at most 0.25 pF.
@@ -284,7 +286,7 @@ Budget
 
 Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. The table gives the stages
 to the farthest register, computed by ``scripts/clock_budget.py`` from the leaf cells' places on the routed block
-of run R52. Each stage's delay and output slew come from the ss_100C_1v60 Liberty tables, interpolated in input
+of run R57. Each stage's delay and output slew come from the ss_100C_1v60 Liberty tables, interpolated in input
 slew and load and taken times 1.05 for the late derate. Loads are the stage's spanning wire with 12% detour plus
 its pins, with every tree wire at 0.245 fF/µm. Both hubs' farthest registers are given, each through its own
 trunk inverter.
@@ -310,61 +312,61 @@ trunk inverter.
      - 0.168
    * - trunk root
      - ``clkinv_16``
-     - 1,768 µm
-     - 0.510 pF
-     - 0.487
-     - 0.536
-     - 0.655
-     - 0.655
+     - 1,908 µm
+     - 0.544 pF
+     - 0.514
+     - 0.571
+     - 0.682
+     - 0.682
    * - trunk inverter
      - ``clkinv_16``
-     - 1,329 µm west, 2,161 µm east
-     - 0.573 pF, 0.579 pF
-     - 0.736, 0.741
-     - 0.620, 0.626
-     - 1.391
-     - 1.395
+     - 1,208 µm west, 1,908 µm east
+     - 0.534 pF, 0.537 pF
+     - 0.722, 0.724
+     - 0.585, 0.588
+     - 1.403
+     - 1.406
    * - hub buffer
      - ``clkbuf_16``
      - 30 µm
      - 0.122 pF
-     - 0.646, 0.649
+     - 0.628, 0.630
      - 0.216
-     - 2.037
-     - 2.044
+     - 2.032
+     - 2.036
    * - spine driver
      - ``clkinv_16``
-     - 1,888 µm west, 1,245 µm east
-     - 0.501 pF, 0.497 pF
-     - 0.530, 0.527
-     - 0.524, 0.520
-     - 2.567
-     - 2.571
+     - 1,067 µm west, 1,239 µm east
+     - 0.491 pF, 0.495 pF
+     - 0.523, 0.525
+     - 0.514, 0.518
+     - 2.554
+     - 2.561
    * - region inverter
      - ``clkinv_16``
-     - 736 µm west, 698 µm east
-     - 0.280 pF, 0.275 pF
-     - 0.501, 0.494
-     - 0.336, 0.330
-     - 3.068
-     - 3.066
+     - 678 µm west, 698 µm east
+     - 0.270 pF, 0.275 pF
+     - 0.488, 0.494
+     - 0.325, 0.330
+     - 3.042
+     - 3.055
    * - leaf clock gate
      - ``sdlclkp_4``
      - 50 µm
      - 0.013 pF
-     - 0.469, 0.466
+     - 0.464, 0.466
      - 0.107
-     - 3.537
-     - 3.532
+     - 3.506
+     - 3.521
 
 Times are in ns, and where two figures stand they are the west hub's and the east hub's. The west hub's farthest
-register lies in a region near (59, 456) µm, at the west edge below the band, and the east hub's near (2,760,
+register lies in a region near (79, 1,227) µm, at the west edge of the band, and the east hub's near (2,760,
 1,082) µm. The port stage is timing's figure on the routed block of R40, and the leaf gate carries the mean gate
 copy's load. With the gate at its bound of ten registers and 60 µm of span (``clock_budget.py --bound``) the
-farthest register reads 3.818 ns, so the bound is not met by computation, and the routed block is judged by the
+farthest register reads 3.803 ns, so the bound is not met by computation, and the routed block is judged by the
 clock report on extracted wires at every corner.
 
-The computation leaves 0.06 ns of the 3.6 ns limit, not the 0.3 ns that the first budget of this structure aimed
+The computation leaves 0.08 ns of the 3.6 ns limit, not the 0.3 ns that the first budget of this structure aimed
 for. That budget took every clock wire at 0.20 fF/µm and gave 3.20 ns, where the routed block of R47 read
 3.500 ns. With the trunk and spines at the measured figure, the same computation gives 3.49 ns for R47's single hub,
 about what extraction read, so the budget now stands for the routed figure rather than for a bound under it. The stages are wire-bound at ss.
@@ -373,7 +375,7 @@ spines bring more hub buffers onto the trunk inverter. The aim of 3.3 ns is ther
 
 The farthest macro clock pin takes the same stages to its region inverter and then its own clock gate, which
 drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives before the farthest register. The computation
-over every region gives a spread of 0.52 ns before any balancing. The first tree, a branching tree by halves with
+over every region gives a spread of 0.67 ns before any balancing. The first tree, a branching tree by halves with
 feed inverters, spent ten inversions of 0.2 to 0.55 ns each before its leaf cells, and read 4.48 ns on the routed
 block of R40 at a macro pin, behind a balance buffer and a delay cell.
 

@@ -339,6 +339,96 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r13_clock_tree.rst`_
+   * - R50
+     - 6f16b46
+     - detailed routing, stopped; one hub, sectors cut at the measured spine wire
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r15_two_hubs.rst`_
+   * - R51
+     - 6f16b46 with uncommitted settings
+     - route stage; pulled spine drivers, dropped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r15_two_hubs.rst`_
+   * - R52
+     - 30ee012
+     - final; two hubs
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - `r15_two_hubs.rst`_
+   * - R53
+     - ea50fd0
+     - whole sign-off on R52, cut off; ``electrical`` failed on 11 clock pins
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r15_two_hubs.rst`_
+   * - R54
+     - 73a1e44
+     - clock balance, lost with its machine; east hub at 2,300 µm
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r15_two_hubs.rst`_
+   * - R55
+     - 73a1e44
+     - final, from an empty build folder
+     - -2.16
+     - \-
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r16_signoff.rst`_
+   * - R56
+     - 8caf9e3
+     - final; functional repair for any gain
+     - +0.16
+     - 0
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r16_signoff.rst`_
+   * - R57
+     - 11a3b03
+     - final; slew sizing stage
+     - +0.16
+     - 0
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r16_signoff.rst`_
+   * - R58
+     - 11a3b03
+     - whole sign-off and own scripts on R57's block: SIGNOFF PASS
+     - +0.364
+     - 0
+     - +0.100
+     - \-
+     - 0
+     - 840,077 µm² of cells
+     - `r16_signoff.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -354,3 +444,5 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r12_signoff.rst: r12_signoff.rst
 .. _r13_clock_tree.rst: r13_clock_tree.rst
 .. _r14_signoff.rst: r14_signoff.rst
+.. _r15_two_hubs.rst: r15_two_hubs.rst
+.. _r16_signoff.rst: r16_signoff.rst
