@@ -135,6 +135,45 @@ The hand-off views were built from the same block by ``make handoff`` (20 minute
 the timing views agree with the flat block within 8 ps at ss, 5 ps at tt and 4 ps at ff, and the LEF abstract
 (1.2 MB) covers every met1 to met5 shape and leaves the 905 reserved met4 tracks open.
 
+Latest sink of R57
+------------------
+
+Arrivals at ss on the flow's extraction at the output of each stage on the way to the latest register, beside
+R47 and R52 from ``r15_two_hubs.rst``. The latest register of R57, ``u_lookup.s7_frame[15]``, hangs on
+``clock_region_64`` and ``clock_spine_70`` of the west hub.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R47, one hub (ns)
+     - R52, two hubs (ns)
+     - R57, two hubs (ns)
+   * - port and trunk root
+     - 0.549
+     - 0.566
+     - 0.599
+   * - trunk inverter
+     - 1.168
+     - 1.258
+     - 1.286
+   * - hub buffer
+     - 1.805
+     - 1.962
+     - 1.914
+   * - spine driver
+     - 2.445
+     - 2.487
+     - 2.440
+   * - region inverter
+     - 3.032
+     - 3.042
+     - 2.981
+   * - leaf clock gate, at the register
+     - 3.499
+     - 3.473
+     - 3.460
+
 What stays open and what is weak
 --------------------------------
 
