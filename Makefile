@@ -318,14 +318,15 @@ clock-budget: $(BUDGET_DESIGN)
 
 # Whole sign-off of the routed block, and the project's own checks of it
 # The sign-off run goes in the background with its own log while the own checks run beside it. Each own check runs
-# even when an earlier one fails, and the target fails when any of them or the sign-off run did. Give
-# SIGNOFF_ARGS=--release for the release bars.
+# even when an earlier one fails, and the target fails when any of them or the sign-off run did. The run records
+# its figures in runs/signoff.csv. Give SIGNOFF_ARGS=--release for the release bars, which compare the figures
+# with that record and refuse to write it in the same run.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS ?= --record
 signoff: final
 	status=0; \
-	signoff run signoff/lfe.toml -j $(SIGNOFF_JOBS) --record $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
+	signoff run signoff/lfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory check-rules || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-read-hold || status=1; \
