@@ -227,3 +227,9 @@ showed no failing case.
      - The budget takes every tree wire at 0.245 fF/µm. The region cut keeps its 0.25 pF estimate at 0.20 fF/µm,
        and the plan says that a region so cut carries about 0.28 pF once routed.
      - ``make clock-budget`` and the clock report on the routed block (``runs/r15_two_hubs.rst``)
+
+The review priced every wire as the flow's own extraction reads it. Sign-off's extraction of the first two-hub
+block (run R53) read 0.719 pF on the east trunk, where the flow read 0.601 pF, and 0.762 ns of slew at the seven
+east hub buffers, over the 0.75 ns limit. The east hub was moved to 2,300 µm and both trunk inverters to the
+middle of their trunks, and the whole sign-off run R58 on the block of R57 reads no pin over the limit
+(``runs/r16_signoff.rst``).
