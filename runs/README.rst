@@ -429,6 +429,16 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 0
      - 840,077 µm² of cells
      - `r16_signoff.rst`_
+   * - R59
+     - 6a80be3, clean checkout
+     - release 1.0: synthesis to GDS, own scripts, release run and hand-off: SIGNOFF PASS
+     - +0.364
+     - 0
+     - +0.100
+     - \-
+     - 0
+     - 840,077 µm² of cells
+     - `r17_release.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -446,3 +456,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r14_signoff.rst: r14_signoff.rst
 .. _r15_two_hubs.rst: r15_two_hubs.rst
 .. _r16_signoff.rst: r16_signoff.rst
+.. _r17_release.rst: r17_release.rst
