@@ -73,11 +73,14 @@ timing_repair_input ?= $(BUILD)/scan_repair/lfe.odb
 slew_sizing_input ?= $(BUILD)/timing_repair/lfe.odb
 final_input ?= $(BUILD)/slew_sizing/lfe.odb
 
+# The set-up's rule files are sourced by the stages, so their content counts as an input of every stage.
+RULE_FILES := $(addprefix $(BUILD)/rules/,reserved_tracks.tcl padding.tcl clock_trunk.tcl)
+
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: $$($(1)_input) FORCE
+$(BUILD)/$(1)/inputs.sha256: $$($(1)_input) $(BUILD)/rules/done FORCE
 	@mkdir -p $$(@D)
 	@$$(STAMP) $$@ flow/$(1).tcl $$(FLOW_COMMON) $$($(1)_input) constraints/lfe_func.sdc constraints/lfe_scan_shift.sdc \
-		$$(LAYOUT_TOOL_INPUTS)
+		$$(RULE_FILES) $$(LAYOUT_TOOL_INPUTS)
 
 $(BUILD)/$(1)/lfe.odb: $(BUILD)/$(1)/inputs.sha256
 	$$(call run_layout_stage,$(1),$$($(1)_input))
