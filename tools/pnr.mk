@@ -73,9 +73,10 @@ $(PNR_DIR)/floorplan/pin_access.ok: $(PNR_DIR)/floorplan/lfe.odb scripts/check_p
 	touch $@
 
 # Power grid
-$(PNR_DIR)/pdn/inputs.sha256: $(PNR_DIR)/floorplan/pin_access.ok FORCE
+# The grid keeps off the reserved tracks, so the set-up's rule files count as its inputs.
+$(PNR_DIR)/pdn/inputs.sha256: $(PNR_DIR)/floorplan/pin_access.ok $(PNR_DIR)/rules/done FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/floorplan/lfe.odb
+	@$(STAMP) $@ flow/pdn.tcl flow/settings.tcl $(PNR_DIR)/floorplan/lfe.odb $(RULE_FILES)
 
 $(PNR_DIR)/pdn/lfe.odb: $(PNR_DIR)/pdn/inputs.sha256
 	$(call run_layout_stage,pdn,$(PNR_DIR)/floorplan/lfe.odb)
