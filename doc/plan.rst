@@ -408,8 +408,12 @@ Trunk nets
 ~~~~~~~~~~
 
 Every clock net that drives a clock buffer, inverter or clock gate is a trunk net, and gets the met4 to met5 layer
-range before global routing. On met4 the trunk takes double width and spacing. On met5 it keeps the layer's own
-1.6 µm width and spacing, which is already wider than doubled met4.
+range before global routing. A trunk net that feeds another trunk net (the trunks from the pin, the hub nets and
+the spines) takes double width and spacing on met4. On met5 it keeps the layer's own 1.6 µm width and spacing,
+which is already wider than doubled met4. The tap nets, the last trunk level, which drive only leaf clock gates
+and leaf buffers, keep the layers' own width and spacing on met4: they run a few hundred microns into clusters of
+up to 26 leaf gates, where the doubled rule left the global router no met4 room for their last hops and sent about
+a fifth of their guides to met1 to met3 (run R60 in ``runs/r18_tap_nets.rst``).
 
 APB clock
 ~~~~~~~~~

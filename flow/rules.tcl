@@ -141,7 +141,39 @@ proc clock_trunk_nets {} {
     return $trunks
 }
 
-# Give the trunk nets their layers and the double width and spacing rule
+# Find the trunk nets that feed another trunk net
+# A tap net is the last trunk level: it drives only leaf drivers (clock gates and leaf buffers), whose outputs
+# are leaf nets. Every other trunk net feeds a clock cell that drives a trunk net.
+proc clock_feeding_nets {trunks} {
+    array set is_trunk {}
+    foreach net $trunks {
+        set is_trunk([$net getName]) 1
+    }
+    set feeding {}
+    foreach net $trunks {
+        set feeds 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                    && [info exists is_trunk([[$output getNet] getName])]} {
+                    set feeds 1
+                }
+            }
+        }
+        if {$feeds} {
+            lappend feeding $net
+        }
+    }
+    return $feeding
+}
+
+# Give the trunk nets their layers, and the double width and spacing rule to those that feed another trunk net
+# Every trunk net keeps the met4 to met5 range. The tap nets take the layers' own rule: they run a few hundred
+# microns into clusters of leaf drivers, where the wide rule left the global router no met4 room for their last
+# hops and sent them to met1 to met3.
 proc apply_clock_trunk_rule {} {
     global trunk_layers signal_layers trunk_ndr trunk_widths trunk_spacings
     if {[[ord::get_db_block] findNonDefaultRule $trunk_ndr] eq "NULL"} {
@@ -149,9 +181,22 @@ proc apply_clock_trunk_rule {} {
     }
     set_routing_layers -signal $signal_layers -clock $trunk_layers
     set trunks [clock_trunk_nets]
-    foreach net $trunks {
+    set feeding [clock_feeding_nets $trunks]
+    array set is_feeding {}
+    foreach net $feeding {
+        set is_feeding([$net getName]) 1
         assign_ndr -ndr $trunk_ndr -net [$net getName]
     }
+    set taps 0
+    foreach net $trunks {
+        if {![info exists is_feeding([$net getName])]} {
+            if {[$net getNonDefaultRule] ne "NULL"} {
+                $net setNonDefaultRule NULL
+            }
+            incr taps
+        }
+    }
+    puts "clock trunk rule: [llength $feeding] trunk nets on $trunk_ndr, $taps tap nets on the layers' own rule"
     return $trunks
 }}
 close $output
