@@ -180,8 +180,8 @@ $(HANDOFF_WORK)/lef_abstract.ok: $(HANDOFF)/lfe.lef scripts/check_lef_abstract.p
 
 # Run the rule scripts from a copy of their folder
 # The set-up must write the copied rules again from the kit, and the check must pass on the DEF with the
-# standalone constraints. The check runs in the layout tool's session, because it walks the wires with an odb
-# iterator that openroad's Tcl lacks.
+# standalone constraints, in the layout tool's session as in the flow and in openroad as a chip flow runs it, with
+# the same lines from both.
 RULES_RUN := $(abspath $(HANDOFF_WORK))/rules_run
 
 $(HANDOFF_WORK)/rules.ok: $(HANDOFF_WORK)/rules.done $(HANDOFF)/lfe.def $(HANDOFF)/lfe_func_standalone.sdc
@@ -194,6 +194,12 @@ $(HANDOFF_WORK)/rules.ok: $(HANDOFF_WORK)/rules.done $(HANDOFF)/lfe.def $(HANDOF
 	@echo "handoff: the set-up wrote the copied rules again"
 	cd $(RULES_RUN) && PNR_DIR=. PNR_SDC=$(abspath $(HANDOFF))/lfe_func_standalone.sdc \
 		CHECK_DESIGN=$(abspath $(HANDOFF))/lfe.def $(PNR) scripts/check_rules.tcl 2>&1 | tee $(RULES_RUN)/check.log
+	cd $(RULES_RUN) && PNR_DIR=. PNR_SDC=$(abspath $(HANDOFF))/lfe_func_standalone.sdc \
+		CHECK_DESIGN=$(abspath $(HANDOFF))/lfe.def $(OPENROAD) scripts/check_rules.tcl 2>&1 \
+		| tee $(RULES_RUN)/check_openroad.log
+	grep -q "^rule check: PASS$$" $(RULES_RUN)/check_openroad.log
+	diff <(grep "^rule check:" $(RULES_RUN)/check.log) <(grep "^rule check:" $(RULES_RUN)/check_openroad.log)
+	@echo "handoff: the rule check gave the same lines in openroad"
 	touch $@
 
 HANDOFF_VIEWS := $(HANDOFF)/lfe.gds $(HANDOFF)/lfe.def $(HANDOFF)/lfe.lef $(HANDOFF_WORK)/views.done \

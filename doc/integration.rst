@@ -117,12 +117,17 @@ Set ``PDK_ROOT`` to the folder that holds ``sky130A`` and ``FLOW_HOME`` to the O
     cd rules
     PNR_DIR=OUT openroad -exit -threads 4 flow/rules.tcl
 
-The check runs in a session of the project's router (see ``tools/README.rst``), from the ``rules/`` folder, with
-``PNR_DIR=.``, ``PNR_SDC`` naming ``lfe_func_standalone.sdc`` and ``CHECK_DESIGN`` naming the routed DEF, as
-``make handoff`` runs it. It does not run in openroad 26Q2, whose Tcl lacks the odb wire shape iterator
-(``odb::dbWireShapeItr``) that the check walks the wires with. On R57 it reports 0 wire shapes on reserved
-tracks, 94.1% of 273,638 µm of trunk wire on met4 and met5, 0 signal nets on met5 and 0 sides without padding on
-2,827 cells.
+The check runs in openroad 26Q2 or in the project's router, from the ``rules/`` folder, with ``PNR_DIR=.``,
+``PNR_SDC`` naming ``lfe_func_standalone.sdc`` and ``CHECK_DESIGN`` naming the routed DEF::
+
+    cd rules
+    PNR_DIR=. PNR_SDC=../lfe_func_standalone.sdc CHECK_DESIGN=../lfe.def openroad -exit -no_splash -threads 4 scripts/check_rules.tcl
+
+It reads the wires with odb's wire decoder, which both tools have, prints a line for each rule and a verdict, and
+exits with 1 on any miss, and also when the session lacks a command that it needs. ``make handoff`` runs it in both
+tools and compares their lines. On R57 it reports, in both tools alike, 0 wire shapes on reserved tracks, 94.1% of
+273,638 µm of trunk wire on met4 and met5, 0 signal nets on met5 and 0 sides without padding on 2,827 cells. In
+openroad it takes about 35 seconds and 1.2 GB of memory.
 
 Pins
 ----
@@ -701,9 +706,6 @@ Limits and what was not checked
 
    * - Limit
      - What it means for you
-   * - rule check tool
-     - ``check_rules.tcl`` needs the project's router (see Rule scripts). On a chip built with openroad 26Q2 alone,
-       you can run the set-up but not the check.
    * - functional mode only
      - The Liberty models hold the functional mode, with ``scan_en`` and ``scan_mode`` at 0. Time scan shift flat
        with the netlist, the SPEF and ``lfe_scan_shift_standalone.sdc``.

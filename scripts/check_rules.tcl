@@ -6,6 +6,31 @@ if {[info exists ::env(CHECK_RULES_SETTINGS)] && $::env(CHECK_RULES_SETTINGS) ne
     puts "rule check: settings from $::env(CHECK_RULES_SETTINGS)"
     source $::env(CHECK_RULES_SETTINGS)
 }
+
+# Stop the check where it cannot read the wiring
+proc stop_check {text} {
+    puts "rule check: FAIL routing: $text"
+    exit 1
+}
+
+# Stop where the session cannot decode wires
+# A missing command fails the check here, before the block is read, rather than at the first net.
+set wire_opcode_names {PATH JUNCTION SHORT VWIRE RULE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM END_DECODE}
+foreach command {odb::dbWireDecoder odb::dbWireDecoder_begin odb::dbWireDecoder_next odb::dbWireDecoder_getLayer
+    odb::dbWireDecoder_getRule odb::dbWireDecoder_getPoint odb::dbWireDecoder_getPoint_ext
+    odb::dbWireDecoder_getVia odb::dbWireDecoder_getTechVia odb::dbWireDecoder_getJunctionId odb::dbWire_getData} {
+    if {[info commands $command] eq ""} {
+        stop_check "this session has no $command to read the wires with"
+    }
+}
+array set wire_opcode {}
+foreach name $wire_opcode_names {
+    if {![info exists ::odb::dbWireDecoder_$name]} {
+        stop_check "this session has no wire opcode $name"
+    }
+    set wire_opcode([set ::odb::dbWireDecoder_$name]) $name
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $macro_lef
@@ -36,34 +61,182 @@ proc finding {name passed text} {
     }
 }
 
+# Note each routing layer's name, direction, half width and half wrong-way width
+set wire_decoder [odb::dbWireDecoder]
+array set layer_name {}
+array set layer_direction {}
+array set layer_half {}
+array set layer_wrong_way_half {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+        continue
+    }
+    set layer_name($layer) [$layer getName]
+    set layer_direction($layer) [$layer getDirection]
+    set layer_half($layer) [expr {[$layer getWidth] >> 1}]
+    set layer_wrong_way_half($layer) [expr {[$layer getWrongWayWidth] / 2}]
+}
+array set via_boxes {}
+
+# Give the routing layer boxes of a via, relative to its origin
+proc via_routing_boxes {via} {
+    global via_boxes
+    if {![info exists via_boxes($via)]} {
+        set boxes {}
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set via_boxes($via) $boxes
+    }
+    return $via_boxes($via)
+}
+
 # Collect the shapes of a net's wire as layer and box
+# The decoder gives paths, points, vias and patches. They become shapes as odb's wire shape iterator makes
+# them: a segment is as wide as its layer (its wrong-way width across the layer's direction), or as its rule
+# once the wire has named one, and runs half that width past each end that gives no extension. A repeated
+# point starts an extension, ends one, or else stands for a square. A patch lies relative to the last point.
 # Vias give the boxes of both their layers.
 proc wire_shapes {net} {
+    global wire_decoder wire_opcode layer_name layer_direction layer_half layer_wrong_way_half
     set shapes {}
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return $shapes
     }
-    set iterator [odb::dbWireShapeItr]
-    $iterator begin $wire
-    set shape [odb::dbShape]
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
+    $wire_decoder begin $wire
+    set layer NULL
+    set half 0
+    set has_rule 0
+    set points 0
+    set x ""
+    set y ""
+    set extension 0
+    set has_extension 0
+    while {1} {
+        set opcode [$wire_decoder next]
+        if {![info exists wire_opcode($opcode)]} {
+            stop_check "net [$net getName] has wire opcode $opcode, which the check does not read"
+        }
+        set kind $wire_opcode($opcode)
+        switch $kind {
+            END_DECODE {
+                break
             }
-            lassign [$shape getViaXY] x y
-            foreach box [$via getBoxes] {
-                set layer [$box getTechLayer]
-                if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
-                    lappend shapes [list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via]
+            PATH - SHORT - VWIRE - JUNCTION {
+                set layer [$wire_decoder getLayer]
+                set half $layer_half($layer)
+                set points 0
+                if {$kind eq "JUNCTION"} {
+                    set x ""
+                    set y ""
+                    set extension 0
+                    set has_extension 0
                 }
             }
-        } else {
-            lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] wire]
+            RULE {
+                set half [expr {[[$wire_decoder getRule] getWidth] >> 1}]
+                set has_rule 1
+            }
+            POINT - POINT_EXT {
+                if {$kind eq "POINT_EXT"} {
+                    lassign [$wire_decoder getPoint_ext] point_x point_y point_extension
+                    set has_point_extension 1
+                } else {
+                    lassign [$wire_decoder getPoint] point_x point_y
+                    set point_extension 0
+                    set has_point_extension 0
+                }
+                if {[incr points] == 1} {
+                    set x $point_x
+                    set y $point_y
+                    set extension $point_extension
+                    set has_extension $has_point_extension
+                    continue
+                }
+                if {$point_x == $x && $point_y == $y} {
+                    if {$has_point_extension} {
+                        set extension $point_extension
+                        set has_extension 1
+                    } elseif {$has_extension} {
+                        set extension 0
+                        set has_extension 0
+                    } else {
+                        lappend shapes [list $layer_name($layer) [expr {$x - $half}] [expr {$y - $half}] \
+                            [expr {$x + $half}] [expr {$y + $half}] wire]
+                    }
+                    continue
+                }
+                set start [expr {$has_extension ? $extension : $half}]
+                set end [expr {$has_point_extension ? $point_extension : $half}]
+                if {$point_x == $x} {
+                    set cross $half
+                    if {!$has_rule && $layer_direction($layer) eq "HORIZONTAL"} {
+                        set cross $layer_wrong_way_half($layer)
+                    }
+                    if {$point_y > $y} {
+                        set box [list [expr {$x - $cross}] [expr {$y - $start}] [expr {$x + $cross}] \
+                            [expr {$point_y + $end}]]
+                    } else {
+                        set box [list [expr {$x - $cross}] [expr {$point_y - $end}] [expr {$x + $cross}] \
+                            [expr {$y + $start}]]
+                    }
+                } elseif {$point_y == $y} {
+                    set cross $half
+                    if {!$has_rule && $layer_direction($layer) eq "VERTICAL"} {
+                        set cross $layer_wrong_way_half($layer)
+                    }
+                    if {$point_x > $x} {
+                        set box [list [expr {$x - $start}] [expr {$y - $cross}] [expr {$point_x + $end}] \
+                            [expr {$y + $cross}]]
+                    } else {
+                        set box [list [expr {$point_x - $end}] [expr {$y - $cross}] [expr {$x + $start}] \
+                            [expr {$y + $cross}]]
+                    }
+                } else {
+                    stop_check "net [$net getName] has a diagonal segment at $x $y"
+                }
+                lappend shapes [list $layer_name($layer) {*}$box wire]
+                set x $point_x
+                set y $point_y
+                set extension $point_extension
+                set has_extension $has_point_extension
+            }
+            VIA - TECH_VIA {
+                if {$x eq ""} {
+                    stop_check "net [$net getName] has a via before its first point"
+                }
+                set layer [$wire_decoder getLayer]
+                if {!$has_rule} {
+                    set half $layer_half($layer)
+                }
+                set extension 0
+                set has_extension 0
+                if {$kind eq "VIA"} {
+                    set via [$wire_decoder getVia]
+                } else {
+                    set via [$wire_decoder getTechVia]
+                }
+                foreach box [via_routing_boxes $via] {
+                    lassign $box name x0 y0 x1 y1
+                    lappend shapes [list $name [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] \
+                        [expr {$y + $y1}] via]
+                }
+            }
+            RECT {
+                if {$x eq ""} {
+                    stop_check "net [$net getName] has a patch before its first point"
+                }
+                # Read the patch's offsets from the wire data, because openroad's Tcl getRect wants pointer
+                # arguments. The decoder's junction id is the patch's index, and its four offsets follow there.
+                set index [$wire_decoder getJunctionId]
+                lassign [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}] x0 y0 x1 y1
+                lappend shapes [list $layer_name($layer) [expr {$x + min($x0, $x1)}] [expr {$y + min($y0, $y1)}] \
+                    [expr {$x + max($x0, $x1)}] [expr {$y + max($y0, $y1)}] wire]
+            }
         }
     }
     return $shapes
