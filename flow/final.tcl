@@ -5,7 +5,7 @@ read_lef $cell_lef
 read_lef $macro_lef
 read_liberty $slow_lib
 read_liberty $macro_lib
-read_db [stage_file slew_sizing odb]
+read_db [stage_file hole_fill odb]
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set block [ord::get_db_block]
