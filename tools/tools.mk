@@ -63,3 +63,5 @@ tools-present:
 		command -v $$command > /dev/null 2>&1 || { echo "tools: $$command is not installed" >&2; exit 1; }; \
 	done
 	@echo "tools: every tool of the flow is installed"
+
+include tools/mutant_proof.mk
