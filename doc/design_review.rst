@@ -57,11 +57,13 @@ First review
    * - DR-6
      - Leaf trees routed on met1 to met3 hold about half of the clock wire, so the trunk share cannot reach 90%.
      - serious
-     - Every clock net that drives a clock buffer or clock gate is a trunk net, with the met4 to met5 range and
-       double width and spacing before global routing.
+     - Every clock net that drives a clock buffer or clock gate is a trunk net, with the met4 to met5 range
+       before global routing. Those that feed another trunk net take double width and spacing on met4; the tap
+       nets, which drive only leaf clock gates and leaf buffers, keep the layers' own rule.
      - trunk share at global route (90.2%) and the rule script on the routed block (95.2%), run R19; in R40 the
        routed block holds 91.7%, while the guides at global route read 87.0%, which the routing stage reports
-       as a miss and routes on
+       as a miss and routes on; from R60, with the tap nets on the layers' own rule, 90.7% at global route and
+       94.7% routed (``runs/r18_tap_nets.rst``)
    * - DR-7
      - In their unturned orientation, every macro has met4 pins on reserved tracks at any x offset.
      - serious

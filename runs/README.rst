@@ -440,6 +440,57 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 840,077 µm² of cells
      - `r17_release.rst`_
 
+   * - R60
+     - 4bc420a
+     - final; tap nets on the layers' own rule, trunk guides 90.7% on met4 and met5
+     - +0.45
+     - 0
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r18_tap_nets.rst`_
+   * - R61
+     - ab5f3f3
+     - whole sign-off and own scripts on R60's block: SIGNOFF FAIL, ``drc`` (five met4 holes)
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 5
+     - 839,990 µm² of cells
+     - `r18_tap_nets.rst`_
+   * - R62
+     - ed00833
+     - final; hole fill stage, 8 patches on 5 nets
+     - +0.45
+     - 0
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r18_tap_nets.rst`_
+   * - R63
+     - ed00833
+     - whole sign-off and own scripts on R62's block: SIGNOFF PASS
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 839,990 µm² of cells
+     - `r18_tap_nets.rst`_
+   * - R64
+     - 76bd7ca
+     - equivalence of mutant 3 in the whole block from reset: equivalent; control not equivalent
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r19_mutant_proof.rst`_
+
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
 .. _r03_density.rst: r03_density.rst
@@ -457,3 +508,5 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r15_two_hubs.rst: r15_two_hubs.rst
 .. _r16_signoff.rst: r16_signoff.rst
 .. _r17_release.rst: r17_release.rst
+.. _r18_tap_nets.rst: r18_tap_nets.rst
+.. _r19_mutant_proof.rst: r19_mutant_proof.rst
