@@ -6,9 +6,9 @@ inside. You place it between the header parser on its west side and the queue ma
 chip's clock spine ending at its south-west corner, where its clock pin is. Behaviour at the ports and registers
 is specified in the interface document, and the sizes, pipeline and clocking in the plan.
 
-Figures are from the routed block of run R57, the build of commit 11a3b03, unless a row names another run. On
-the flow's extraction its final stage reads +0.16 ns of setup and +0.10 ns of hold. The whole sign-off run on this
-block, R58, passed every check (``runs/r16_signoff.rst``), and the figures below that come from sign-off name it.
+Figures are from the routed block of run R62, the build of commit ed00833, unless a row names another run. On
+the flow's extraction its final stage reads +0.45 ns of setup and +0.10 ns of hold. The whole sign-off run on this
+block, R63, passed every check (``runs/r18_tap_nets.rst``), and the figures below that come from sign-off name it.
 Figures that rest on the SRAM's typical-only timing view or on an abstract are marked as estimates.
 
 Views
@@ -64,8 +64,8 @@ and with no driving cell. You set ``lfe_corner`` to ``ss``, ``tt`` or ``ff`` bef
 unset).
 
 The manifest records the commit checked out when it is written, whether the working tree was clean, and whether
-the sources that the block's stages stamped are those of that commit. For R57 it records commit 11a3b03, a working
-tree with 22 paths changed or untracked, and all 40 stamped sources as in the commit.
+the sources that the block's stages stamped are those of that commit. For R62 it records commit dfe6a05, a clean
+working tree, and all 43 stamped sources as in the commit.
 
 Checks of the views
 ^^^^^^^^^^^^^^^^^^^
@@ -75,7 +75,7 @@ copy of its view (a setup arc 100 ps late, a moved pin, an obstruction on a rese
 wire on a reserved track, a budget without its clock arrival, views missing). The logs are in
 ``build/lfe/handoff_work/``.
 
-.. list-table:: Hand-off checks of R57
+.. list-table:: Hand-off checks of R62
    :header-rows: 1
 
    * - Check
@@ -83,7 +83,7 @@ wire on a reserved track, a budget without its clock arrival, views missing). Th
      - Log
    * - Liberty model of each corner against the flat block (netlist, SPEF, stand-alone SDC), for setup and hold
        at every port and clock latency at the registers, within 25 ps
-     - 790 pairs at each corner, worst difference 0.008 ns at ss, 0.005 ns at tt, 0.004 ns at ff
+     - 790 pairs at each corner, worst difference 0.007 ns at ss, 0.003 ns at tt, 0.003 ns at ff
      - ``timing_abstract_slow.log``, ``timing_abstract_typical.log``, ``timing_abstract_fast.log``
    * - LEF abstract against the DEF and the GDS, for size, pins and antenna figures, no obstruction in the 905
        reserved track openings, and every met1 to met5 shape of the GDS covered
@@ -94,9 +94,9 @@ wire on a reserved track, a budget without its clock arrival, views missing). Th
      - pass, 0 of 447 ports differ
      - ``standalone_sdc.log``
    * - rule scripts run from a copy of ``rules/``, where the set-up must write the copied rules again and the
-       check must pass on ``lfe.def``
-     - same rules written, check passed
-     - ``rules_run/setup.log``, ``rules_run/check.log``
+       check must pass on ``lfe.def`` in the project's router and in openroad with the same lines
+     - same rules written, check passed with the same lines in both
+     - ``rules_run/setup.log``, ``rules_run/check.log``, ``rules_run/check_openroad.log``
 
 In the timing model check, ``rst_n`` and ``presetn`` are compared less the capture clock's latency (see Limits and
 what was not checked).
@@ -125,17 +125,17 @@ The check runs in openroad 26Q2 or in the project's router, from the ``rules/`` 
 
 It reads the wires with odb's wire decoder, which both tools have, prints a line for each rule and a verdict, and
 exits with 1 on any miss, and also when the session lacks a command that it needs. ``make handoff`` runs it in both
-tools and compares their lines. On R57 it reports, in both tools alike, 0 wire shapes on reserved tracks, 94.1% of
-273,638 µm of trunk wire on met4 and met5, 0 signal nets on met5 and 0 sides without padding on 2,827 cells. In
-openroad it takes about 35 seconds and 1.2 GB of memory.
+tools and compares their lines. On R62 it reports, in both tools alike, 0 wire shapes on reserved tracks, 94.7% of
+270,576 µm of trunk wire on met4 and met5, 0 signal nets on met5 and 0 sides without padding on 2,827 cells. In
+openroad it took about 35 seconds and 1.2 GB of memory on R57's block.
 
 Pins
 ----
 
-Positions are pin centres, in µm from the die's lower-left corner, as in the final DEF of R57. South pins are met2
-rectangles 0.14 µm wide and 0.49 µm deep from the die edge, at a pitch of 2.76 µm. West and east pins are met3
-rectangles 0.80 µm deep and 0.30 µm wide, at a pitch of 2.04 µm. Buses run in bit order with bit 0 at the lower
-coordinate.
+Positions are pin centres, in µm from the die's lower-left corner, as in the final DEF of R62 (the same as R57's).
+South pins are met2 rectangles 0.14 µm wide and 0.49 µm deep from the die edge, at a pitch of 2.76 µm. West and
+east pins are met3 rectangles 0.80 µm deep and 0.30 µm wide, at a pitch of 2.04 µm. Buses run in bit order with bit
+0 at the lower coordinate.
 
 .. list-table::
    :header-rows: 1
@@ -201,9 +201,9 @@ coordinate.
      - ``VGND``, ``VPWR``
      - the ends of the met5 straps (see Supplies)
 
-Every input that the block reads drives one buffer or delay cell (two cells for ``scan_en``, and the root inverter
-of its tree for ``clk`` and ``pclk``), and 70 of them also carry an antenna diode. Every output is driven by a
-buffer. These counts are from the final netlist of R57.
+Every input that the block reads drives one buffer or delay cell (three cells for ``scan_en``, and the root
+inverter of its tree for ``clk`` and ``pclk``), and 75 of them also carry an antenna diode. Every output is driven
+by a buffer. These counts are from the final netlist of R62.
 
 The traffic class and TTL of both label stack entries, the second entry's bottom-of-stack bit and the VLAN tag
 control information (``desc_data`` bits 219:217, 215:208, 187:176 and 63:48) reach no logic, as the interface
@@ -281,11 +281,11 @@ The other ports carry bounds, not budgets. In ``func``, ``rst_n`` is bounded to 
 bounded to 40 ns. Of the scan inputs, only ``scan_in`` is therefore timed against its budget.
 
 The arrivals that the budgets count from are these, from an ideal edge at the clock pin as in the timing
-abstract. An input with a budget of 5.1 ns at ss may therefore reach ``desc_data`` up to 2.903 + 5.1 = 8.00 ns
-after the edge at the block's ``clk`` pin. They are the values that ``lfe_func_standalone.sdc`` of R57 uses,
+abstract. An input with a budget of 5.1 ns at ss may therefore reach ``desc_data`` up to 2.888 + 5.1 = 7.99 ns
+after the edge at the block's ``clk`` pin. They are the values that ``lfe_func_standalone.sdc`` of R62 uses,
 rounded to 1 ps.
 
-.. list-table:: Reference arrivals of the port budgets of R57, ``func`` (ns)
+.. list-table:: Reference arrivals of the port budgets of R62, ``func`` (ns)
    :header-rows: 1
 
    * - Clock
@@ -293,16 +293,16 @@ rounded to 1 ps.
      - tt early, late
      - ff early, late
    * - ``clk``
-     - 2.626, 2.903
-     - 1.419, 1.568
-     - 0.950, 1.050
+     - 2.613, 2.888
+     - 1.411, 1.559
+     - 0.943, 1.043
    * - ``pclk``
-     - 2.458, 2.717
-     - 1.367, 1.511
-     - 0.926, 1.023
+     - 2.457, 2.716
+     - 1.365, 1.509
+     - 0.925, 1.022
 
 The ``scan_shift`` budgets count from the arrival of ``clk`` in the same way. ``make handoff`` measured them in
-``scan_shift`` at each corner of R57 and found the same registers and arrivals as in ``func``, since the tree is
+``scan_shift`` at each corner of R62 and found the same registers and arrivals as in ``func``, since the tree is
 the same in both modes, so ``lfe_scan_shift_standalone.sdc`` carries the ``clk`` row above.
 
 Clocks
@@ -336,7 +336,7 @@ trunks, to a west hub at 1,000 x 1,200 µm and an east hub at 2,300 x 1,150 µm 
 ``pclk`` has a small tree of its own at the south-west, with delay buffers at its root that bring its mean arrival
 near that of ``clk``, since both are driven in phase in scan shift.
 
-.. list-table:: Clock tree of R57 (clock tree stage log)
+.. list-table:: Clock tree of R62 (clock tree stage log, the same tree as in R57)
    :header-rows: 1
 
    * - Part
@@ -363,7 +363,7 @@ arrivals, and the latest late arrival, over every register and macro clock pin. 
 ideal edge at the pin, as the timing model and the stand-alone SDC do. The last three take the ``buf_4`` driver of
 the project's constraints on the clock pin.
 
-.. list-table:: Clock arrival at the block's sinks, R57 (ns)
+.. list-table:: Clock arrival at the block's sinks, R62 (ns)
    :header-rows: 1
 
    * - Clock
@@ -377,53 +377,53 @@ the project's constraints on the clock pin.
    * - ``clk``
      - ss
      - 2.338
-     - 2.765
-     - 3.187
-     - 2.585
-     - 3.024
-     - 3.459
+     - 2.751
+     - 3.206
+     - 2.583
+     - 3.009
+     - 3.477
    * - ``clk``
      - tt
-     - 1.251
-     - 1.494
-     - 1.719
-     - 1.388
-     - 1.638
-     - 1.871
+     - 1.247
+     - 1.485
+     - 1.723
+     - 1.384
+     - 1.630
+     - 1.875
    * - ``clk``
      - ff
-     - 0.833
-     - 1.000
+     - 0.828
+     - 0.993
      - 1.152
-     - 0.927
-     - 1.099
-     - 1.256
+     - 0.923
+     - 1.092
+     - 1.257
    * - ``pclk``
      - ss
-     - 2.356
-     - 2.589
-     - 2.763
-     - 2.600
-     - 2.845
-     - 3.032
+     - 2.355
+     - 2.586
+     - 2.762
+     - 2.598
+     - 2.842
+     - 3.031
    * - ``pclk``
      - tt
-     - 1.323
-     - 1.436
+     - 1.322
+     - 1.434
      - 1.526
      - 1.452
-     - 1.572
-     - 1.670
+     - 1.571
+     - 1.669
    * - ``pclk``
      - ff
-     - 0.902
-     - 0.974
+     - 0.901
+     - 0.973
      - 1.034
-     - 0.987
-     - 1.063
+     - 0.986
+     - 1.062
      - 1.128
 
-These arrivals were timed for these notes by openroad on the final DEF of R57, with the SPEF of ``make handoff``
+These arrivals were timed for these notes by openroad on the final DEF of R62, with the SPEF of ``make handoff``
 and with the functional constraints, once without and once with their driving cells. They come from no script of
 the project. The reference registers that these sessions found have the arrivals of the stand-alone SDC.
 
@@ -431,7 +431,7 @@ The project's clock report (``make clock-report``) judges insertion, the latest 
 spread of the late arrivals, with the ``buf_4`` driver of the constraints on the clock pin. It extracts the block
 in its own session, and reads within 1 ps of the last three columns above.
 
-.. list-table:: Clock report of R57 (ns)
+.. list-table:: Clock report of R62 (ns)
    :header-rows: 1
 
    * - Clock
@@ -440,28 +440,28 @@ in its own session, and reads within 1 ps of the last three columns above.
      - Skew
    * - ``clk``
      - ss
-     - 3.460
-     - 0.602
+     - 3.477
+     - 0.621
    * - ``clk``
      - tt
-     - 1.871
-     - 0.336
+     - 1.875
+     - 0.344
    * - ``clk``
      - ff
      - 1.257
-     - 0.232
+     - 0.237
    * - ``pclk``
      - ss
-     - 3.032
-     - 0.158
+     - 3.031
+     - 0.159
    * - ``pclk``
      - tt
      - 1.670
-     - 0.064
+     - 0.065
    * - ``pclk``
      - ff
      - 1.128
-     - 0.037
+     - 0.038
 
 The specification's limits are 3.6 ns of insertion and 0.7 ns of skew, and the report passes at every corner.
 
@@ -521,7 +521,7 @@ Scan
 The block has eight chains of ``sky130_fd_sc_hd`` scan flops, 12,468 flops in all, balanced to within one flop.
 Chain *k* runs from ``scan_in[k]`` to ``scan_out[k]``, and no chain inverts the data on the way. Chain 0 begins
 with the 100 ``pclk`` flops of the APB slave, then a lockup latch that holds the last of them through the high
-phase of ``pclk``, then ``clk`` flops. The chains were traced on the final netlist of R57, and each has an even
+phase of ``pclk``, then ``clk`` flops. The chains were traced on the final netlist of R62, and each has an even
 number of inverting cells between any two flops.
 
 .. list-table::
@@ -615,8 +615,8 @@ along the band between the macro rows.
 
 The static IR drop inside the block must stay within 2.5% of the supply on each rail (45 mV at 1.8 V), counted
 from its met5 pins, with 8 mW for each SRAM macro. This is the block's share: the drop in your grid up to those
-pins adds to it, so your budget for the chip's grid must leave the 2.5% to the block. The sign-off run R58 read
-0.92% (16.6 mV) on ``VGND`` and 0.85% (15.3 mV) on ``VPWR`` on R57's block, with 169.6 mW of power on the
+pins adds to it, so your budget for the chip's grid must leave the 2.5% to the block. The sign-off run R63 read
+0.92% (16.6 mV) on ``VGND`` and 0.85% (15.3 mV) on ``VPWR`` on R62's block, with 169.3 mW of power on the
 workload run at tt. Both figures are estimates, because the macros' power is the assumed 8 mW and their timing
 view is typical only.
 
@@ -681,15 +681,15 @@ What you do at the chip level
    * - Task
      - What to do
    * - fill and density
-     - The GDS holds no metal fill, and the block's DRC in the sign-off run R58 (236 rules, no marker) did not
+     - The GDS holds no metal fill, and the block's DRC in the sign-off run R63 (236 rules, no marker) did not
        check density. Insert fill
        over the block with the rest of the die, and check density on the whole chip.
    * - LVS
-     - The block's LVS in R58 passed with the SRAM macros as black boxes. At the chip level, compare the layout with
+     - The block's LVS in R63 passed with the SRAM macros as black boxes. At the chip level, compare the layout with
        the netlist with supply pins and the SRAM's own netlist from the kit in place of each black box.
    * - antennas
      - The block's antenna check covers its own nets. A chip net that ends on a block pin also sees the gate of
-       the cell behind the pin, and on 70 inputs an antenna diode, so check antennas across the block edge on
+       the cell behind the pin, and on 75 inputs an antenna diode, so check antennas across the block edge on
        the chip's nets.
    * - timing
      - Time the block with the Liberty model of each corner against the port budgets above. For flat timing use
@@ -711,21 +711,22 @@ Limits and what was not checked
        with the netlist, the SPEF and ``lfe_scan_shift_standalone.sdc``.
    * - exceptions with ``-through`` or ``-to``
      - The model writer leaves out every exception of the constraints that uses ``-through`` or ``-to``, and
-       warns so for each model. The model may therefore be tighter than the block. At the ports of R57 the
-       hand-off check still found it within 8 ps of the flat block at every corner.
+       warns so for each model. The model may therefore be tighter than the block. At the ports of R62 the
+       hand-off check still found it within 7 ps of the flat block at every corner.
    * - ``rst_n`` and ``presetn``
      - Their bounds of 12.8 ns and 20.0 ns leave out clock latency (``-ignore_clock_latency``), but the model's
        check arcs hold it. On the model their setup slack therefore reads larger than on the flat block by the
        clock arrival at the receiving register (see Clocks). Time these two pins flat, or take that arrival off.
    * - manifest commit
      - The manifest records the commit checked out when it is written, not the commit of each script that wrote a
-       view. For R57 it records 11a3b03 with 22 paths changed or untracked in the working tree, among them the
-       hand-off scripts. Its stamps show that the block itself was built from the sources of 11a3b03.
+       view. For R62 it records dfe6a05 with a clean working tree, and its stamps show that the block itself was
+       built from the sources of that commit. A view written from a working tree with changes would not say which
+       of them it used.
    * - extraction
      - The SPEF and every arrival and clock report figure above rest on the router's extraction. Sign-off
-       extracts in another way. On the final DEF of R57 at ss, openroad's extractor with sign-off's rules read
-       ``clk`` about 0.1 ns later (mean 2.871 ns, latest 3.314 ns, and 3.586 ns with the ``buf_4`` driver) and
-       ``pclk`` within 0.01 ns. Sign-off's own figures for R57 are those of R58.
+       extracts in another way. On the final DEF of R62 at ss, openroad's extractor with sign-off's rules read
+       ``clk`` about 0.1 ns later (mean 2.852 ns, latest 3.311 ns, and 3.584 ns with the ``buf_4`` driver) and
+       ``pclk`` within 0.01 ns. Sign-off's own figures for R62 are those of R63.
    * - SRAM timing view
      - The SRAM macros have only a typical timing view, which every corner uses with a 10% derate. Every timing
        figure of a path that starts or ends at a macro is an estimate, and the clock arrivals at the macro clock
@@ -735,7 +736,7 @@ Limits and what was not checked
      - Chip-level timing with the Liberty model, and routing against the LEF, rest on an abstract of the block.
        Their results are estimates until you time and check the block flat.
    * - ``u_intake.s0_data`` in ``scan_shift``
-     - Timed by openroad in ``scan_shift`` at ss on the final DEF of R57 with the hand-off SPEF, the clock pins of
+     - Timed by openroad in ``scan_shift`` at ss on the final DEF of R62 with the hand-off SPEF, the clock pins of
        the 201 ``u_intake.s0_data`` flops get no arrival, though they get one in ``func``. The cause was not
        found. The other 12,167 register clock pins have the earliest and latest arrivals of ``func``, and their
        mean lies 0.002 ns lower.

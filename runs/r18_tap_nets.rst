@@ -155,7 +155,8 @@ Each of the five holes, 0.095 to 0.157 µm², lies inside the met4 of one tap ne
 ``184``, ``191`` and ``251``: on the layers' own width, the router steps such a net's wire round a via pad of the
 same net and closes a hole that the kit's least hole area forbids. The router's own check, given the least hole
 areas of met3 to met5 in a rule LEF in a scratch session, read no marker on R60's block, and its ring repair
-changed nothing. With the doubled rule of R57 no tap net closed such a hole. ``--record`` wrote this run's figures into ``runs/signoff.csv``; R63 wrote them again.
+changed nothing. With the doubled rule of R57 no tap net closed such a hole. ``--record`` wrote this run's figures
+into ``runs/signoff.csv``; R63 wrote them again.
 
 R62: hole fill stage (commit ed00833)
 -------------------------------------
@@ -205,7 +206,7 @@ of R64 in ``tools/``, then uncommitted (commit be06c2f). Every check passed:
    clock report: PASS clk typical, 12388 pins, insertion 1.875 ns ..., skew 0.344 ns
    clock report: PASS clk fast, 12388 pins, insertion 1.257 ns ..., skew 0.237 ns
    clock report: PASS pclk slow, 101 pins, insertion 3.031 ns ..., skew 0.159 ns
-   rule check: PASS trunk_share: 94.7% of 270573 um of trunk wire on met4 and met5, at least 90% asked
+   rule check: PASS trunk_share: 94.7% of 270576 um of trunk wire on met4 and met5, at least 90% asked
    read hold check: PASS at the fast corner, 623 read paths (worst margin 0.196 ns)
    read hold check: PASS at the slow corner, 623 read paths (worst margin 0.667 ns)
    SCAN PASS, XPROP PASS, INTERNAL PASS, apb clears: PASS
