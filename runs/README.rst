@@ -491,6 +491,17 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - `r19_mutant_proof.rst`_
 
+   * - R65
+     - be06c2f and 3147bb2, clean checkout
+     - release 1.1: synthesis to GDS, own scripts, release run and hand-off: SIGNOFF PASS
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 839,990 µm² of cells
+     - `r20_release.rst`_
+
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
 .. _r03_density.rst: r03_density.rst
@@ -510,3 +521,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r17_release.rst: r17_release.rst
 .. _r18_tap_nets.rst: r18_tap_nets.rst
 .. _r19_mutant_proof.rst: r19_mutant_proof.rst
+.. _r20_release.rst: r20_release.rst
