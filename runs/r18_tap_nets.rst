@@ -275,4 +275,6 @@ What stays open and what is weak
   trunk wire.
 - The hole fill stage sees only the metal in the DEF. A hole that a net closes with a cell's internal metal would
   be found by sign-off's DRC alone.
-- The weaknesses of ``r16_signoff.rst`` that this record does not name stand as written there.
+- Of the weaknesses that ``r16_signoff.rst`` lists, two are closed: the trunk share at global route (R60) and
+  survivor 3 of the mutant draw (proved equivalent in R64). The others stand as written there. The rule check of
+  a routed block, which needed the project's router, now runs in openroad too, with the same lines.
