@@ -94,11 +94,11 @@ First review
      - The farthest sinks are about 4.8 mm from the clock pin, and an estimate gave 3.3 to 4.5 ns at ss against
        3.6 ns. The trial tree reached 3.69 ns, and the routed block 6.41 ns with 2.12 ns of skew.
      - serious
-     - The tree was rebuilt by halves of the load count with small gate copies and balanced again on extracted
-       wires after routing, and each long branch wire got a feed inverter of its own. Skew came to 0.66 ns at ss
-       and 0.23 ns at ff. Insertion stays at 4.48 ns at ss (1.68 ns at ff), since nine inverters, a region
-       inverter and a gate from a corner pin to 12,400 clock pins do not fit in 3.6 ns at ss.
-     - clock report on the routed block of each run, last R40; insertion at ss open
+     - The first tree, by halves of the load count with feed inverters, came to 4.48 ns at ss with 0.66 ns of
+       skew (run R40). It was replaced by the tree with two hubs and a star of spines that the plan describes
+       (Clock tree), built after its stage budget and the reviews below.
+     - clock report on the routed block of R62 in the whole sign-off run R63: 3.477 ns at ss, 1.875 ns at tt and
+       1.257 ns at ff, skew 0.621 ns at ss (``runs/r18_tap_nets.rst``)
 
 Second review
 -------------
@@ -235,3 +235,63 @@ block (run R53) read 0.719 pF on the east trunk, where the flow read 0.601 pF, a
 east hub buffers, over the 0.75 ns limit. The east hub was moved to 2,300 µm and both trunk inverters to the
 middle of their trunks, and the whole sign-off run R58 on the block of R57 reads no pin over the limit
 (``runs/r16_signoff.rst``).
+
+Review of the first full pass
+-----------------------------
+
+The landed project was read after the whole sign-off run R40, with nothing run, and six items were filed against
+the routed block and its records. Each row gives the item, the change and the run that covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Clock insertion 4.48 ns at ss against the 3.6 ns limit. Every build shared one structure of ten inversions
+       and about 6,400 leaf cells, while the slow Liberty gives about 0.29 ns for a ``clkinv_16`` into 1 mm of
+       clock wire.
+     - serious
+     - A stage budget from the Liberty tables in the plan (Clock tree, Budget), and a tree of a different kind
+       built after it: two hubs, each with a star of spines, reviewed before it was built (the two reviews
+       above).
+     - clock report in the whole sign-off run R63 on the block of R62: 3.477 ns at ss, 1.875 ns at tt, 1.257 ns
+       at ff (``runs/r18_tap_nets.rst``); the plan's aim of 3.3 ns at ss is not met
+   * - C-2
+     - Macro read hold met by a clock gate and a ``clkbuf_16`` at each macro clock pin, which made those pins
+       late sinks, with +0.023 ns of margin at ff.
+     - serious
+     - Read hold is met on the data side: a ``dlygate4sd3_1`` at each read data driver, and the macro clock
+       gates are plain leaf cells (plan, Macro read hold).
+     - macro read hold script in R63: +0.196 ns at ff and +0.667 ns at ss beyond its own 0.05 ns margin
+   * - C-3
+     - The README said that the block was signed off while the clock report failed.
+     - serious
+     - The README states the verdict of the last whole run as that run printed it.
+     - README, from R63 (``SIGNOFF PASS``, every own script passing)
+   * - C-4
+     - Survivors 3, 8 and 22 of the mutant draw had neither a test nor a proof.
+     - moderate
+     - Survivor 22: the ``collisions`` run moves stations onto contexts 0 and 511. Survivor 8: an internal check
+       that each reset synchronizer releases on its second clock edge. Survivor 3: an equivalence proof in the
+       whole block from reset.
+     - R43 (22 killed by the bench, ``runs/r12_signoff.rst``), ``make internal`` in CI (8, which the sign-off
+       mutants check still counts as a survivor), R64 (3 proved equivalent, ``runs/r19_mutant_proof.rst``)
+   * - C-5
+     - The hand-off LEF listed every drawn shape (about 300 MB) with no opening on the reserved met4 tracks, and
+       the hand-off constraints sourced a helper that a chip flow does not have.
+     - serious
+     - An abstract with pins and obstructions that leaves the reserved tracks open outside the macros, and
+       stand-alone constraints of both modes; both are checked in ``make handoff``.
+     - ``make handoff`` in the release run R65, every check passing (``runs/r20_release.rst``)
+   * - C-6
+     - Thin margins: 0.04 ns of skew under its limit, and a trunk share of 87.0% at global route.
+     - moderate
+     - Aims of 0.6 ns of skew and 90% of trunk share at global route; the tap nets keep the layers' own rule
+       (plan, Trunk nets).
+     - R60 and R63: trunk share 90.7% at global route and 94.7% routed; skew 0.621 ns at ss, 0.079 ns under
+       the limit and 0.021 ns over the aim

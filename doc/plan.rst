@@ -373,6 +373,11 @@ about what extraction read, so the budget now stands for the routed figure rathe
 The trunk inverter, the hub buffer and the spine driver each spend 0.5 to 0.75 ns, and a shorter trunk or lighter
 spines bring more hub buffers onto the trunk inverter. The aim of 3.3 ns is therefore not met.
 
+The same computation on the routed block of run R62 (commit ed00833, ``make clock-budget``) gives the same figures
+as the table above, to the picosecond. On that block the clock report of the whole sign-off run R63 reads 3.477 ns
+of insertion at ss, 1.875 ns at tt and 1.257 ns at ff, with 0.621, 0.344 and 0.237 ns of skew, within the 3.6 ns and
+0.7 ns limits at every corner, and the run ended in ``SIGNOFF PASS`` (``runs/r18_tap_nets.rst``).
+
 The farthest macro clock pin takes the same stages to its region inverter and then its own clock gate, which
 drives only the macro's pin (0.009 pF, 0.429 ns), so it arrives before the farthest register. The computation
 over every region gives a spread of 0.67 ns before any balancing. The first tree, a branching tree by halves with
