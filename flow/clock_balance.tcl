@@ -53,7 +53,7 @@ proc clock_sinks {net} {
 # Measure each region's mean clock arrival on the extracted wires
 # The tree stage balanced the regions on estimates. Extraction moves each region by a different amount, so the
 # regions are measured again at the slow corner, where the spread is widest.
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 set regions {}
 foreach inst [$block getInsts] {
     if {![string match "clock_region_*" [$inst getName]]} {
@@ -234,8 +234,8 @@ foreach inst [$block getInsts] {
     }
 }
 lappend covers {*}[cover_met5_outside [trunk_met5_guides $build_dir/route/global.guide $trunks]]
-detailed_route -output_drc $build_dir/clock_balance/drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    -droute_time_limit $detail_route_seconds
+route_in_detail $detail_route_seconds -output_drc $build_dir/clock_balance/drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met5
 foreach cover $covers {
     odb::dbObstruction_destroy $cover
 }
@@ -248,7 +248,7 @@ global_connect
 check_placement
 
 # Report the balance
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 set after {}
 foreach region $regions {
     set inverter [lindex $region 0]

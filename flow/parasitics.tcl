@@ -20,7 +20,7 @@ if {$routed_nets > 0} {
     set corner_rules [extraction_rules_for $parasitics_corner]
     puts "parasitics: extracting the routed wires with $corner_rules"
     set_extraction_cut_resistance
-    extract_parasitics -ext_model_file $corner_rules -for_timing
+    extract_for_timing $corner_rules
 } else {
     puts "parasitics: estimating the wires from the placement"
     estimate_parasitics -placement

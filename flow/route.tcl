@@ -148,15 +148,15 @@ check_placement
 
 # Route in detail
 # Signals keep to met1 to met4, and only the trunks reach met5.
-detailed_route -output_drc $route_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    -droute_time_limit $detail_route_seconds
-report_net_routing -violators
+route_in_detail $detail_route_seconds -output_drc $route_dir/drc.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met5
+report_layer_range_misses
 
 # Repair timing on the extracted wires
 # Estimates of the global routes read far better than the routed wires, above all for the
 # trunks on met4 and met5, so setup and hold are repaired again after extraction.
 repair_routed $repair_route_rounds $repair_setup_margin $repair_hold_margin $repair_slew_margin $repair_cap_margin $extraction_rules \
-    [list -bottom_routing_layer met1 -top_routing_layer met5 -droute_time_limit $detail_route_seconds]
+    $detail_route_seconds [list -bottom_routing_layer met1 -top_routing_layer met5]
 
 # Fill the rows with decap and filler cells
 # The padding keeps logic cells apart, and fill may stand in it. The cell LEF gives decap cells the class of
@@ -173,7 +173,7 @@ check_placement
 foreach cover [concat $macro_covers $signal_covers] {
     odb::dbObstruction_destroy $cover
 }
-detailed_route -check_only -output_drc $route_dir/drc.rpt
+count_route_violations -output_drc $route_dir/drc.rpt
 
 # Save the routed design
 # The database is written ahead of extraction, which drops the router's patches.
@@ -182,7 +182,7 @@ write_def [stage_file route def]
 
 # Report the routed design
 check_antennas
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -60,13 +60,13 @@ foreach port $repair_free_ports {
 }
 
 # Report the timing on the routed wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
 # Repair timing and limits on the extracted wires
 repair_routed $repair_route_rounds $repair_setup $repair_hold $routed_slew_margin $repair_cap_margin $extraction_rules \
-    [list -bottom_routing_layer met1 -top_routing_layer met5 -droute_time_limit $detail_route_seconds] $repair_gains
+    $detail_route_seconds [list -bottom_routing_layer met1 -top_routing_layer met5] $repair_gains
 
 # Repair the limits once more with the held ports let go
 # Case analysis holds scan_mode in both modes, so its nets carry no transition in the repair above, and its net to a
@@ -77,15 +77,15 @@ if {[llength $repair_slew_ports] > 0} {
     foreach port $repair_slew_ports {
         unset_case_analysis [get_ports $port]
     }
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    extract_for_timing $extraction_rules
     report_check_types -max_slew -max_capacitance
     global_route -start_incremental
     repair_limits $routed_limit_margin $routed_limit_margin
     detailed_placement
     global_connect
     global_route -end_incremental
-    detailed_route -output_drc $repair_dir/drc_limits.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-        -droute_time_limit $detail_route_seconds
+    route_in_detail $detail_route_seconds -output_drc $repair_dir/drc_limits.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met5
     read_sdc $repair_sdc
     foreach port $repair_free_ports {
         unset_case_analysis [get_ports $port]
@@ -116,8 +116,8 @@ for {set pass 1} {$pass <= $met5_passes && [llength $reached] > 0} {incr pass} {
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    route_without_antenna_cure -output_drc $repair_dir/drc_met5.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-        -droute_time_limit $detail_route_seconds
+    route_without_antenna_cure $detail_route_seconds -output_drc $repair_dir/drc_met5.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met5
     set reached [signal_nets_on_met5 $trunks]
     puts "$repair_stage: [llength $reached] signal nets reach met5 after pass $pass"
 }
@@ -178,8 +178,8 @@ for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
     detailed_placement
     global_connect
     global_route -end_incremental
-    route_without_antenna_cure -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 \
-        -top_routing_layer met5 -droute_time_limit $detail_route_seconds
+    route_without_antenna_cure $detail_route_seconds -output_drc $repair_dir/drc_antenna.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met5
     set antenna_count [check_antennas]
     set reached [signal_nets_on_met5 $trunks]
     puts "$repair_stage: round $round of diodes on [llength $violating] nets, [llength $diodes] diodes in all;\
@@ -241,8 +241,8 @@ if {$antenna_count > 0} {
     detailed_placement
     global_connect
     global_route -end_incremental
-    route_without_antenna_cure -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 \
-        -top_routing_layer met5 -droute_time_limit $detail_route_seconds
+    route_without_antenna_cure $detail_route_seconds -output_drc $repair_dir/drc_antenna.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met5
     set antenna_count [check_antennas]
     set reached [signal_nets_on_met5 $trunks]
     puts "$repair_stage: [llength $split_buffers] nets split by a buffer; $antenna_count antenna violations and\
@@ -253,8 +253,8 @@ if {$antenna_count > 0} {
 # In a trial, one net kept its violation after three diodes at its input pin. The router's cure bridges it, on met5
 # only where the violation lies on met4, which the rule script would then show.
 if {$antenna_count > 0} {
-    detailed_route -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-        -droute_time_limit $detail_route_seconds
+    route_in_detail $detail_route_seconds -output_drc $repair_dir/drc_antenna.rpt -bottom_routing_layer met1 \
+        -top_routing_layer met5
     set antenna_count [check_antennas]
     set reached [signal_nets_on_met5 $trunks]
     puts "$repair_stage: $antenna_count antenna violations and [llength $reached] signal nets on met5 after the router's cure"
@@ -271,7 +271,7 @@ check_placement
 foreach cover $covers {
     odb::dbObstruction_destroy $cover
 }
-detailed_route -check_only -output_drc $repair_dir/drc.rpt
+count_route_violations -output_drc $repair_dir/drc.rpt
 
 # Save the repaired design
 write_db [stage_file $repair_stage odb]
@@ -279,7 +279,7 @@ write_def [stage_file $repair_stage def]
 
 # Report the repaired design
 check_antennas
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_worst_slack -min
 report_worst_slack -max
 report_check_types -max_slew -max_capacitance

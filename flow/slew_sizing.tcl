@@ -82,7 +82,7 @@ proc larger_master {master_name largest} {
 }
 
 # Find the slow inputs on the routed wires
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_worst_slack -max
 report_worst_slack -min
 set slow [slow_inputs $macro_input_slew $input_slew]
@@ -151,8 +151,8 @@ for {set pass 1} {$pass <= 3 && [llength $slow] > 0} {incr pass} {
 detailed_placement
 global_connect
 global_route -end_incremental
-route_without_antenna_cure -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer met1 -top_routing_layer met5 \
-    -droute_time_limit $detail_route_seconds
+route_without_antenna_cure $detail_route_seconds -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer met1 \
+    -top_routing_layer met5
 set antenna_count [check_antennas]
 puts "slew sizing: $resized drivers sized up; $antenna_count antenna violations after routing"
 
@@ -208,8 +208,8 @@ for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
     detailed_placement
     global_connect
     global_route -end_incremental
-    route_without_antenna_cure -output_drc $stage_dir/drc_antenna.rpt -bottom_routing_layer met1 \
-        -top_routing_layer met5 -droute_time_limit $detail_route_seconds
+    route_without_antenna_cure $detail_route_seconds -output_drc $stage_dir/drc_antenna.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met5
     set antenna_count [check_antennas]
     puts "slew sizing: round $round of diodes on [llength $violating] nets, $diodes diodes in all;\
         $antenna_count antenna violations after it"
@@ -231,14 +231,14 @@ check_placement
 foreach cover $covers {
     odb::dbObstruction_destroy $cover
 }
-detailed_route -check_only -output_drc $stage_dir/drc.rpt
+count_route_violations -output_drc $stage_dir/drc.rpt
 
 # Save the design
 write_db [stage_file slew_sizing odb]
 write_def [stage_file slew_sizing def]
 
 # Report the design
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing $extraction_rules
 report_worst_slack -max
 report_worst_slack -min
 set left [slow_inputs $macro_input_slew $input_slew]
