@@ -329,6 +329,31 @@ clock-budget: $(BUDGET_DESIGN)
 	$(call run_layout_check,scripts/clock_leaf_cells.tcl,CHECK_DESIGN=$(BUDGET_DESIGN) LEAF_FILE=$(BUILD)/clock_leaf_cells.txt)
 	python3 scripts/clock_budget.py $(BUILD)/clock_leaf_cells.txt $(CELL_LIB)
 
+# Registers that a clock reaches in each mode, on the routed block
+# The check reads the final DEF in openroad, whose timer sign-off's timing runs in. That timer takes a clock gate
+# with a constant enable as closed even where scan_en opens it, so registers can drop out of a mode's timing with
+# no check failing. The bad case holds desc_valid at 0 while shifting, which closes the descriptor skid gate.
+CLOCKED_WORK := $(BUILD)/clocked_registers
+
+$(CLOCKED_WORK)/check.ok: $(BUILD)/final/lfe.odb scripts/check_clocked_registers.tcl constraints/lfe_func.sdc \
+		constraints/lfe_scan_shift.sdc tests/cases/scan_shift_valid_held.sed
+	@mkdir -p $(@D)
+	for mode in func scan_shift; do \
+		CHECK_DESIGN=$(BUILD)/final/lfe.def CHECK_MODE=$$mode $(OPENROAD) scripts/check_clocked_registers.tcl 2>&1 \
+			| tee $(@D)/$$mode.log; \
+	done
+	sed -f tests/cases/scan_shift_valid_held.sed constraints/lfe_scan_shift.sdc > $(@D)/scan_shift_valid_held.sdc
+	@echo "clocked registers: the scan shift constraints with desc_valid held must fail"
+	@if CHECK_DESIGN=$(BUILD)/final/lfe.def CHECK_MODE=scan_shift CHECK_SDC=$(@D)/scan_shift_valid_held.sdc \
+		$(OPENROAD) scripts/check_clocked_registers.tcl > $(@D)/bad.log 2>&1; then \
+		echo "clocked registers: the bad case passed, see $(@D)/bad.log" >&2; exit 1; fi
+	@grep -m 3 "^clocked registers: FAIL no clock reaches 201 " $(@D)/bad.log || { \
+		echo "clocked registers: the bad case failed without the expected finding, see $(@D)/bad.log" >&2; exit 1; }
+	touch $@
+
+.PHONY: check-clocked-registers
+check-clocked-registers: $(CLOCKED_WORK)/check.ok
+
 # Whole sign-off of the routed block, and the project's own checks of it
 # The sign-off run goes in the background with its own log while the own checks run beside it. Each own check runs
 # even when an earlier one fails, and the target fails when any of them or the sign-off run did. The run records
@@ -342,6 +367,7 @@ signoff: final
 	signoff run signoff/lfe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory check-rules || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-clocked-registers || status=1; \
 	$(MAKE) --no-print-directory check-read-hold || status=1; \
 	$(MAKE) --no-print-directory scan-shift scan-shift-selftest SCAN_NETLIST=$(BUILD)/final/lfe.v || status=1; \
 	$(MAKE) --no-print-directory check-apb-clears APB_NETLIST=$(BUILD)/final/lfe.v || status=1; \
