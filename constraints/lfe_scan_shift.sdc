@@ -68,13 +68,12 @@ set_output_delay {*}$core_edge -min 0.0 $scan_outputs
 set held_inputs [get_ports {desc_data* result_* apb_*} -filter "direction == input"]
 set functional_outputs [get_ports {desc_* result_* apb_*} -filter "direction == output"]
 
-# Hold the functional inputs but desc_valid, because the tester keeps them still while it shifts.
+# Hold the functional inputs, because the tester keeps them still while it shifts.
 set_case_analysis 0 $held_inputs
 
-# Time desc_valid against its functional budget instead. Held at 0, it would close the descriptor skid gate in the
-# timer, which ignores the gate's test enable and would leave the 201 descriptor registers behind it unclocked.
-set_input_delay {*}$core_edge -max 5.1 [get_ports desc_valid]
-set_input_delay {*}$core_edge -min 0.0 [get_ports desc_valid]
+# Hold desc_valid at 1 instead. At 0 it would close the descriptor skid gate in the timer, which ignores the gate's
+# test enable, and the 201 descriptor registers behind that gate would go unclocked in this mode.
+set_case_analysis 1 [get_ports desc_valid]
 
 # Bound the functional outputs to one shift period. The tester does not strobe them while it shifts, and they
 # have no budget in this mode.
