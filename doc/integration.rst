@@ -9,6 +9,9 @@ is specified in the interface document, and the sizes, pipeline and clocking in 
 Figures are from the routed block of run R62, the build of commit ed00833, unless a row names another run. On
 the flow's extraction its final stage reads +0.45 ns of setup and +0.10 ns of hold. The whole sign-off run on this
 block, R63, passed every check (``runs/r18_tap_nets.rst``), and the figures below that come from sign-off name it.
+Run R69 built the same block again, byte for byte, with the scan shift constraints that hold ``desc_valid`` at 1
+(see Port budgets), the whole sign-off run R70 on it passed with the same figures, and ``make handoff`` wrote the
+views of this release from it in R71 (``runs/r21_scan_shift_clocks.rst``).
 Figures that rest on the SRAM's typical-only timing view or on an abstract are marked as estimates.
 
 Views
@@ -276,9 +279,12 @@ late for the maximum. Inputs are taken as driven by ``sky130_fd_sc_hd__buf_4``.
 
 The other ports carry bounds, not budgets. In ``func``, ``rst_n`` is bounded to 12.8 ns and ``presetn`` to
 20.0 ns from the pin, without clock latency and without a hold check, and ``scan_out`` to 12.8 ns. ``scan_en``,
-``scan_mode`` and ``scan_in`` are held at 0. In ``scan_shift``, the descriptor, result and APB inputs are held at
-0, ``rst_n``, ``presetn``, ``scan_en`` and ``scan_mode`` at 1, and the descriptor, result and APB outputs are
-bounded to 40 ns. Of the scan inputs, only ``scan_in`` is therefore timed against its budget.
+``scan_mode`` and ``scan_in`` are held at 0. In ``scan_shift``, ``desc_data`` and the result and APB inputs are
+held at 0, ``desc_valid``, ``rst_n``, ``presetn``, ``scan_en`` and ``scan_mode`` at 1, and the descriptor, result
+and APB outputs are bounded to 40 ns. Of the scan inputs, only ``scan_in`` is therefore timed against its budget.
+``desc_valid`` is held at 1, not 0, because at 0 it closes the descriptor skid clock gate in OpenSTA, which then
+ignores the gate's test enable, and the 201 ``u_intake.s0_data`` registers behind that gate drop out of scan shift
+timing. Hold it at 1, or leave it free, in your own scan shift constraints.
 
 The arrivals that the budgets count from are these, from an ideal edge at the clock pin as in the timing
 abstract. An input with a budget of 5.1 ns at ss may therefore reach ``desc_data`` up to 2.888 + 5.1 = 7.99 ns
@@ -735,11 +741,14 @@ Limits and what was not checked
    * - abstract
      - Chip-level timing with the Liberty model, and routing against the LEF, rest on an abstract of the block.
        Their results are estimates until you time and check the block flat.
-   * - ``u_intake.s0_data`` in ``scan_shift``
-     - Timed by openroad in ``scan_shift`` at ss on the final DEF of R62 with the hand-off SPEF, the clock pins of
-       the 201 ``u_intake.s0_data`` flops get no arrival, though they get one in ``func``. The cause was not
-       found. The other 12,167 register clock pins have the earliest and latest arrivals of ``func``, and their
-       mean lies 0.002 ns lower.
+   * - clock gates with a constant enable
+     - OpenSTA, in which sign-off's timing runs, takes an ``sdlclkp`` whose ``GATE`` is held constant at 0 as
+       closed, even where ``SCE`` at 1 opens it. With ``desc_valid`` held at 0 in ``scan_shift``, sign-off's
+       timing up to R63 gave the 201 ``u_intake.s0_data`` registers no clock in that mode at any corner, so their
+       shift paths were not timed, and no check failed. The constraints now hold ``desc_valid`` at 1 in
+       ``scan_shift`` (see Port budgets), and ``make check-clocked-registers`` counts in openroad the register
+       clock pins that no clock reaches in each mode. If your chip constraints hold a functional input constant
+       while shifting, check the same count at the top.
 
 The timing model check reads the stand-alone SDC, derates included, for both the model and the flat block. The
 model is therefore checked with the derates of that SDC, and not with any others that you may set at the top.

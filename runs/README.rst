@@ -501,6 +501,66 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 0
      - 839,990 µm² of cells
      - `r20_release.rst`_
+   * - R66
+     - a19b2fc
+     - final; router hooks, ``desc_valid`` timed in scan shift; DEF and netlist as R62's
+     - +0.45
+     - 0
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r21_scan_shift_clocks.rst`_
+   * - R67
+     - a19b2fc
+     - whole sign-off and own scripts on R66's block: SIGNOFF FAIL, ``sdc`` (``desc_valid`` in scan shift)
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 839,990 µm² of cells
+     - `r21_scan_shift_clocks.rst`_
+   * - R68
+     - c620080
+     - hand-off views of R66's block, every check passing; superseded by R71
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r21_scan_shift_clocks.rst`_
+   * - R69
+     - 532a8fb
+     - final; ``desc_valid`` held at 1 in scan shift; DEF and netlist as R62's; timing groups of sign-off pass
+     - +0.45
+     - 0
+     - +0.10
+     - \-
+     - 0
+     - \-
+     - `r21_scan_shift_clocks.rst`_
+   * - R70
+     - 532a8fb
+     - whole sign-off and own scripts on R69's block: SIGNOFF PASS, every register clocked in both modes
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 839,990 µm² of cells
+     - `r21_scan_shift_clocks.rst`_
+   * - R71
+     - 532a8fb
+     - hand-off views of R69's block
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r21_scan_shift_clocks.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -522,3 +582,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r18_tap_nets.rst: r18_tap_nets.rst
 .. _r19_mutant_proof.rst: r19_mutant_proof.rst
 .. _r20_release.rst: r20_release.rst
+.. _r21_scan_shift_clocks.rst: r21_scan_shift_clocks.rst
