@@ -11,7 +11,8 @@ the flow's extraction its final stage reads +0.45 ns of setup and +0.10 ns of ho
 block, R63, passed every check (``runs/r18_tap_nets.rst``), and the figures below that come from sign-off name it.
 Run R69 built the same block again, byte for byte, with the scan shift constraints that hold ``desc_valid`` at 1
 (see Port budgets), the whole sign-off run R70 on it passed with the same figures, and ``make handoff`` wrote the
-views of this release from it in R71 (``runs/r21_scan_shift_clocks.rst``).
+views from it in R71 (``runs/r21_scan_shift_clocks.rst``). The release build R72 of release 1.2 gave the same
+views from a clean checkout (``runs/r22_release.rst``).
 Figures that rest on the SRAM's typical-only timing view or on an abstract are marked as estimates.
 
 Views
@@ -725,8 +726,8 @@ Limits and what was not checked
        clock arrival at the receiving register (see Clocks). Time these two pins flat, or take that arrival off.
    * - manifest commit
      - The manifest records the commit checked out when it is written, not the commit of each script that wrote a
-       view. For R62 it records dfe6a05 with a clean working tree, and its stamps show that the block itself was
-       built from the sources of that commit. A view written from a working tree with changes would not say which
+       view. For the release build R72 it records b8e1714 with a clean working tree, and its stamps show that the
+       block itself was built from the sources of that commit. A view written from a working tree with changes would not say which
        of them it used.
    * - extraction
      - The SPEF and every arrival and clock report figure above rest on the router's extraction. Sign-off

@@ -561,6 +561,16 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r21_scan_shift_clocks.rst`_
+   * - R72
+     - b8e1714, clean checkout
+     - release 1.2: synthesis to GDS, own scripts, release run and hand-off: SIGNOFF PASS
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 839,990 µm² of cells
+     - `r22_release.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -583,3 +593,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r19_mutant_proof.rst: r19_mutant_proof.rst
 .. _r20_release.rst: r20_release.rst
 .. _r21_scan_shift_clocks.rst: r21_scan_shift_clocks.rst
+.. _r22_release.rst: r22_release.rst
