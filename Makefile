@@ -329,6 +329,48 @@ clock-budget: $(BUDGET_DESIGN)
 	$(call run_layout_check,scripts/clock_leaf_cells.tcl,CHECK_DESIGN=$(BUDGET_DESIGN) LEAF_FILE=$(BUILD)/clock_leaf_cells.txt)
 	python3 scripts/clock_budget.py $(BUILD)/clock_leaf_cells.txt $(CELL_LIB)
 
+# Clock tree figures of the tree stage and the routed block
+# Each database and corner gets its log beside the database, with one "clock figures: NAME VALUE" line for each
+# figure. The databases are read as they stand, so you build them first (make final). Give CHECK_DESIGN to read
+# another database, and CLOCK_FIGURES_CORNERS for other corners.
+CLOCK_FIGURES_STAGES ?= cts final
+CLOCK_FIGURES_CORNERS ?= slow typical
+CLOCK_FIGURES_DESIGNS := $(or $(CHECK_DESIGN),$(CLOCK_FIGURES_STAGES:%=$(BUILD)/%/lfe.odb))
+
+.PHONY: clock-figures
+clock-figures:
+	for design in $(CLOCK_FIGURES_DESIGNS); do \
+		test -f $$design || { echo "clock figures: no database $$design" >&2; exit 1; }; \
+		for corner in $(CLOCK_FIGURES_CORNERS); do \
+			$(call run_layout_check,scripts/clock_tree_figures.tcl,CHECK_DESIGN=$$design CLOCK_CORNER=$$corner) 2>&1 \
+				| tee $$(dirname $$design)/clock_figures_$$corner.log; \
+		done; \
+	done
+
+# Bad inputs that the clock tree figures must refuse
+# The placed database has clock gates but no tree, and the corner named nominal does not exist.
+CLOCK_FIGURES_BAD := $(BUILD)/clock_figures_bad
+
+.PHONY: clock-figures-cases
+clock-figures-cases:
+	@mkdir -p $(CLOCK_FIGURES_BAD)
+	@for design in $(BUILD)/place/lfe.odb $(BUILD)/cts/lfe.odb; do \
+		test -f $$design || { echo "clock figures: no database $$design" >&2; exit 1; }; \
+	done
+	@echo "clock figures: the placed database must fail"
+	@if $(call run_layout_check,scripts/clock_tree_figures.tcl,CHECK_DESIGN=$(BUILD)/place/lfe.odb CLOCK_CORNER=typical) \
+		> $(CLOCK_FIGURES_BAD)/placed.log 2>&1; then \
+		echo "clock figures: the placed database passed, see $(CLOCK_FIGURES_BAD)/placed.log" >&2; exit 1; fi
+	@grep -m 1 "^clock figures: FAIL no trunk cell" $(CLOCK_FIGURES_BAD)/placed.log || { \
+		echo "clock figures: the placed database failed without the expected finding" >&2; exit 1; }
+	@echo "clock figures: the corner nominal must fail"
+	@if $(call run_layout_check,scripts/clock_tree_figures.tcl,CHECK_DESIGN=$(BUILD)/cts/lfe.odb CLOCK_CORNER=nominal) \
+		> $(CLOCK_FIGURES_BAD)/nominal.log 2>&1; then \
+		echo "clock figures: the corner nominal passed, see $(CLOCK_FIGURES_BAD)/nominal.log" >&2; exit 1; fi
+	@grep -m 1 "^clock figures: FAIL no corner nominal" $(CLOCK_FIGURES_BAD)/nominal.log || { \
+		echo "clock figures: the corner nominal failed without the expected finding" >&2; exit 1; }
+	@echo "clock figures: every bad case was refused"
+
 # Registers that a clock reaches in each mode, on the routed block
 # The check reads the final DEF in openroad, whose timer sign-off's timing runs in. That timer takes a clock gate
 # with a constant enable as closed even where scan_en opens it, so registers can drop out of a mode's timing with
