@@ -571,6 +571,17 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 0
      - 839,990 µm² of cells
      - `r22_release.rst`_
+   * - R74
+     - a67f11a (the block of R72), script of 948defd
+     - clock figures of the release 1.2 block, tree stage and routed, at ss and tt: 46.92 mW of clock power at tt,
+       1.9% under sign-off's R70; no layout stage run
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r23_release12_clock.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -594,3 +605,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r20_release.rst: r20_release.rst
 .. _r21_scan_shift_clocks.rst: r21_scan_shift_clocks.rst
 .. _r22_release.rst: r22_release.rst
+.. _r23_release12_clock.rst: r23_release12_clock.rst
