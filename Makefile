@@ -105,6 +105,18 @@ $(BUILD)/final/lfe.gds: $(BUILD)/final/lfe.odb scripts/stream_gds.py
 
 final: $(BUILD)/final/lfe.gds
 
+# Parasitics of the routed block
+# openroad extracts the final DEF with the kit's rules of each corner and the via resistances of the settings, as
+# sign-off does. The clock report of the routed block and the hand-off read these files.
+PARASITICS := $(BUILD)/parasitics
+
+$(PARASITICS)/%.spef: $(BUILD)/final/lfe.odb scripts/extract_parasitics.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	EXTRACT_CORNER=$* $(OPENROAD) scripts/extract_parasitics.tcl 2>&1 | tee $(PARASITICS)/$*.log
+
+.PHONY: parasitics
+parasitics: $(addprefix $(PARASITICS)/,$(addsuffix .spef,slow typical fast))
+
 # Hand-off views
 # flow/handoff.tcl writes each corner's Liberty and SPEF from the routed block, one corner a session, through
 # run_handoff_corner of tools/pnr.mk, and in the typical session the netlists and the pins of the abstract. The
