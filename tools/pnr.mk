@@ -32,13 +32,13 @@ define run_layout_check
 $(2) $(PNR) $(1)
 endef
 
-# Write the hand-off views of corner $(1)
-# Each corner gets a session of its own, because with several corners loaded the fast timing view takes the slow
-# corner's clock-to-output. A session fails when a constraint matched nothing.
+# Write the hand-off views of corner $(1) in mode $(2)
+# Each corner and mode gets a session of its own, because with several corners loaded the fast timing view takes
+# the slow corner's clock-to-output. A session fails when a constraint matched nothing.
 define run_handoff_corner
 @mkdir -p $(PNR_DIR)/handoff $(PNR_DIR)/handoff_work
-HANDOFF_CORNER=$(1) $(PNR) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/handoff_work/$(1).log
-@if grep -E "$(UNMATCHED)" $(PNR_DIR)/handoff_work/$(1).log; then echo "layout: handoff at $(1) has constraints that match nothing" >&2; exit 1; fi
+HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) $(PNR) flow/handoff.tcl 2>&1 | tee $(PNR_DIR)/handoff_work/$(1)_$(2).log
+@if grep -E "$(UNMATCHED)" $(PNR_DIR)/handoff_work/$(1)_$(2).log; then echo "layout: handoff at $(1) in $(2) has constraints that match nothing" >&2; exit 1; fi
 endef
 
 # Draw DEF $(1) as picture $(2)
@@ -95,10 +95,16 @@ $(PNR_DIR)/cts/clock_report.ok: $(PNR_DIR)/cts/lfe.odb scripts/clock_report.tcl
 	touch $@
 
 # Checks of the routed design
-$(PNR_DIR)/final/clock_report.ok: $(PNR_DIR)/final/lfe.odb scripts/clock_report.tcl
-	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=slow) 2>&1 | tee $(@D)/clock_report_slow.log
-	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=typical) 2>&1 | tee $(@D)/clock_report_typical.log
-	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=fast) 2>&1 | tee $(@D)/clock_report_fast.log
+# The clock report reads the SPEF of the sign-off style extraction, which the hand-off gives too, and writes its
+# figures for the hand-off's check of the timing model.
+$(PNR_DIR)/final/clock_report.ok: $(PNR_DIR)/final/lfe.odb scripts/clock_report.tcl \
+		$(addprefix $(PNR_DIR)/parasitics/,slow.spef typical.spef fast.spef)
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=slow \
+		CLOCK_SPEF=$(PNR_DIR)/parasitics/slow.spef CLOCK_FIGURES=$(@D)/clock_report_slow.txt) 2>&1 | tee $(@D)/clock_report_slow.log
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=typical \
+		CLOCK_SPEF=$(PNR_DIR)/parasitics/typical.spef CLOCK_FIGURES=$(@D)/clock_report_typical.txt) 2>&1 | tee $(@D)/clock_report_typical.log
+	$(call run_layout_check,scripts/clock_report.tcl,CHECK_DESIGN=$< CLOCK_CORNER=fast \
+		CLOCK_SPEF=$(PNR_DIR)/parasitics/fast.spef CLOCK_FIGURES=$(@D)/clock_report_fast.txt) 2>&1 | tee $(@D)/clock_report_fast.log
 	touch $@
 
 $(PNR_DIR)/final/rules_check.ok: $(PNR_DIR)/final/lfe.odb scripts/check_rules.tcl
