@@ -118,10 +118,11 @@ $(PARASITICS)/%.spef: $(BUILD)/final/lfe.odb scripts/extract_parasitics.tcl flow
 parasitics: $(addprefix $(PARASITICS)/,$(addsuffix .spef,slow typical fast))
 
 # Hand-off views
-# flow/handoff.tcl writes each corner's Liberty and SPEF from the routed block, one corner a session, through
-# run_handoff_corner of tools/pnr.mk, and in the typical session the netlists and the pins of the abstract. The
-# abstract's obstructions are then drawn from the GDS, the constraints are rewritten to stand alone, and the rule
-# scripts are copied with what they read. The manifest is written once every check and bad case has run.
+# flow/handoff.tcl writes each corner's timing models of both modes from the routed block and the extracted SPEF,
+# one corner and mode a session, through run_handoff_corner of tools/pnr.mk, and in the typical functional session
+# the netlists and the pins of the abstract. The functional models then get the reset bounds. The abstract's
+# obstructions are drawn from the GDS, the constraints are rewritten to stand alone, and the rule scripts are
+# copied with what they read. The manifest is written once every check and bad case has run.
 ifndef run_handoff_corner
 run_handoff_corner = $(error tools/pnr.mk defines no run_handoff_corner)
 endif
@@ -129,6 +130,10 @@ FLOW_STEPS += handoff
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func scan_shift
+CORNER_NAME_slow := ss_100C_1v60
+CORNER_NAME_typical := tt_025C_1v80
+CORNER_NAME_fast := ff_n40C_1v95
 OPENROAD := openroad -exit -no_splash -threads 4
 STA := sta -exit -threads 4
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
@@ -139,13 +144,23 @@ RULE_SCRIPTS := flow/rules.tcl flow/settings.tcl flow/kit.tcl tools/pnr_hooks.tc
 
 $(HANDOFF_WORK)/inputs.sha256: $(BUILD)/final/lfe.gds FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/handoff.tcl $(FLOW_COMMON) $(BUILD)/final/lfe.odb constraints/lfe_func.sdc $(LAYOUT_TOOL_INPUTS)
+	@$(STAMP) $@ flow/handoff.tcl $(FLOW_COMMON) $(BUILD)/final/lfe.odb constraints/lfe_func.sdc \
+		constraints/lfe_scan_shift.sdc scripts/reset_bound_arcs.py $(LAYOUT_TOOL_INPUTS)
 
 # Write the timing views, the netlists and the pins
-$(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/inputs.sha256
-	$(call run_handoff_corner,slow)
-	$(call run_handoff_corner,typical)
-	$(call run_handoff_corner,fast)
+# The functional model of each corner is written to the work folder, and its reset arcs are written again from
+# the bounds that its session measured.
+$(HANDOFF_WORK)/views.done: $(HANDOFF_WORK)/inputs.sha256 $(HANDOFF_CORNERS:%=$(PARASITICS)/%.spef)
+	$(call run_handoff_corner,slow,func)
+	$(call run_handoff_corner,slow,scan_shift)
+	$(call run_handoff_corner,typical,func)
+	$(call run_handoff_corner,typical,scan_shift)
+	$(call run_handoff_corner,fast,func)
+	$(call run_handoff_corner,fast,scan_shift)
+	for corner in $(foreach corner,$(HANDOFF_CORNERS),$(CORNER_NAME_$(corner))); do \
+		python3 scripts/reset_bound_arcs.py $(HANDOFF_WORK)/lfe_$${corner}_writer.lib \
+			$(HANDOFF_WORK)/reset_bounds_$${corner}.txt $(HANDOFF)/lfe_$${corner}.lib; \
+	done
 	touch $@
 
 # Copy the layout and the routed block
@@ -181,11 +196,17 @@ $(HANDOFF_WORK)/rules.done: $(RULE_SCRIPTS) $(BUILD)/rules/done $(BUILD)/kit/don
 	cp $(MACRO_LEF) $(BUILD)/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib $(HANDOFF)/rules/kit/
 	touch $@
 
-# Check the timing view of each corner against the flat block with its SPEF
-$(HANDOFF_WORK)/timing_abstract_%.ok: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe_func_standalone.sdc \
+# Check the timing views of each corner against the flat block with its SPEF
+$(HANDOFF_WORK)/timing_abstract_func_%.ok: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe_func_standalone.sdc \
 		scripts/check_timing_abstract.tcl
-	CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/abstract_check $(STA) \
-		scripts/check_timing_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_abstract_$*.log
+	CHECK_MODE=func CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/abstract_check $(STA) \
+		scripts/check_timing_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_abstract_func_$*.log
+	touch $@
+
+$(HANDOFF_WORK)/timing_abstract_scan_shift_%.ok: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe_scan_shift_standalone.sdc \
+		scripts/check_timing_abstract.tcl
+	CHECK_MODE=scan_shift CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/abstract_check $(STA) \
+		scripts/check_timing_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_abstract_scan_shift_$*.log
 	touch $@
 
 # Check the LEF abstract against the DEF and the GDS
@@ -220,8 +241,8 @@ $(HANDOFF_WORK)/rules.ok: $(HANDOFF_WORK)/rules.done $(HANDOFF)/lfe.def $(HANDOF
 
 HANDOFF_VIEWS := $(HANDOFF)/lfe.gds $(HANDOFF)/lfe.def $(HANDOFF)/lfe.lef $(HANDOFF_WORK)/views.done \
 	$(HANDOFF)/lfe_func_standalone.sdc $(HANDOFF_WORK)/rules.done
-HANDOFF_CHECKS := $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/timing_abstract_%.ok) $(HANDOFF_WORK)/lef_abstract.ok \
-	$(HANDOFF_WORK)/rules.ok
+HANDOFF_CHECKS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/timing_abstract_$(mode)_%.ok)) \
+	$(HANDOFF_WORK)/lef_abstract.ok $(HANDOFF_WORK)/rules.ok
 
 # Bad inputs that the hand-off checks must refuse
 # Run $(2) on bad case $(1), which must fail with lines that match $(4); the log is $(3).
@@ -247,6 +268,15 @@ $(HANDOFF_WORK)/selftest.ok: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_CASES)
 	$(call expect_refusal,the slow timing view with a setup arc 100 ps late,CHECK_CORNER=slow CHECK_VIEWS=$(HANDOFF) \
 		CHECK_ABSTRACT=$(BAD)/setup_shifted.lib CHECK_WORK=$(BAD)/abstract_check $(STA) \
 		scripts/check_timing_abstract.tcl,$(BAD)/setup_shifted.log,^  desc_valid setup: slack)
+	python3 tests/cases/abstract_setup_shifted.py $(HANDOFF)/lfe_ss_100C_1v60.lib $(BAD)/reset_shifted.lib rst_n
+	$(call expect_refusal,the slow timing view with the rst_n bound 100 ps late,CHECK_CORNER=slow \
+		CHECK_VIEWS=$(HANDOFF) CHECK_ABSTRACT=$(BAD)/reset_shifted.lib CHECK_WORK=$(BAD)/abstract_check $(STA) \
+		scripts/check_timing_abstract.tcl,$(BAD)/reset_shifted.log,^  rst_n setup: slack)
+	python3 tests/cases/abstract_setup_shifted.py $(HANDOFF)/lfe_scan_shift_ss_100C_1v60.lib \
+		$(BAD)/scan_shift_shifted.lib "scan_in[0]"
+	$(call expect_refusal,the slow scan shift view with a scan input setup arc 100 ps late,CHECK_MODE=scan_shift \
+		CHECK_CORNER=slow CHECK_VIEWS=$(HANDOFF) CHECK_ABSTRACT=$(BAD)/scan_shift_shifted.lib \
+		CHECK_WORK=$(BAD)/abstract_check $(STA) scripts/check_timing_abstract.tcl,$(BAD)/scan_shift_shifted.log,^  scan_in\[0\] setup: slack)
 	sed -f tests/cases/standalone_budget_without_latency.sed $(HANDOFF)/lfe_func_standalone.sdc \
 		> $(BAD)/budget_without_latency.sdc
 	$(call expect_refusal,standalone constraints with a budget without its clock arrival,STANDALONE_STEP=prove \

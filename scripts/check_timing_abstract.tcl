@@ -1,12 +1,13 @@
 # Timing abstract against the flat block
 source flow/settings.tcl
 
-# Name the corner, the views and the work folder
+# Name the mode, the corner, the views and the work folder
 # With CHECK_SIDE unset this session times the flat block and the model in a session of its own each, one corner
 # loaded, and compares them. CHECK_ABSTRACT and CHECK_SDC name other views to check.
+set mode [setting_from_env CHECK_MODE func]
 set corner [setting_from_env CHECK_CORNER slow]
 set views_dir [setting_from_env CHECK_VIEWS $build_dir/handoff]
-set work_dir [file join [setting_from_env CHECK_WORK $build_dir/abstract_check] $corner]
+set work_dir [file join [setting_from_env CHECK_WORK $build_dir/abstract_check] $mode $corner]
 set side [setting_from_env CHECK_SIDE ""]
 set session_program [setting_from_env CHECK_PROGRAM sta]
 # Largest difference in ns that the model may show against the flat block
@@ -23,10 +24,15 @@ set cell_lib [dict get $corner_libs $corner]
 if {![regexp {__(([^_]+)_[^_]+_[^_]+)\.lib$} $cell_lib -> corner_name corner_key]} {
     error "abstract check: no corner name in $cell_lib"
 }
+set mode_sdcs [dict create func $sdc_file scan_shift $scan_sdc_file]
+if {![dict exists $mode_sdcs $mode]} {
+    error "abstract check: unknown mode $mode"
+}
+set model_name [expr {$mode eq "func" ? "lfe_$corner_name" : "lfe_${mode}_$corner_name"}]
 set netlist $views_dir/lfe.v
 set spef $views_dir/lfe_$corner_name.spef
-set abstract [setting_from_env CHECK_ABSTRACT $views_dir/lfe_$corner_name.lib]
-set sdc [setting_from_env CHECK_SDC $views_dir/lfe_func_standalone.sdc]
+set abstract [setting_from_env CHECK_ABSTRACT $views_dir/$model_name.lib]
+set sdc [setting_from_env CHECK_SDC $views_dir/lfe_${mode}_standalone.sdc]
 
 # Read a whole file, or fail
 proc read_text {path} {
@@ -45,12 +51,12 @@ proc write_text {path text} {
     close $channel
 }
 
-# Give the worst slack at a timing check or a port, with the capture clock's latency there, or none
+# Give the worst slack at a timing check or a port, or none
 # A bound by set_max_delay also ends paths at pins that case analysis cuts off, such as the bypass muxes of the
 # reset synchronizers. The model holds no such end, so those ends are passed over.
 proc worst_end {args} {
     foreach count {1 200} {
-        set worst [list none none]
+        set worst none
         set passed 0
         foreach path [find_timing_paths {*}$args -group_path_count $count -endpoint_path_count 1] {
             set end [get_full_name [get_property $path endpoint]]
@@ -59,8 +65,8 @@ proc worst_end {args} {
                 continue
             }
             set slack [get_property $path slack]
-            if {[lindex $worst 0] eq "none" || $slack < [lindex $worst 0]} {
-                set worst [list $slack [format %.6f [expr {[$path target_clk_delay] * 1e9}]]]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
             }
         }
         if {!$passed} {
@@ -94,13 +100,13 @@ proc port_slacks {} {
         set name [get_full_name $port]
         set direction [get_property $port direction]
         if {$name in $sources} {
-            lappend lines [list port $name clock none none none]
+            lappend lines [list port $name clock none none]
             continue
         }
         set from [expr {$direction eq "input" ? "-from" : "-to"}]
-        lassign [worst_end $from $port -path_delay max] setup setup_latency
-        lassign [worst_end $from $port -path_delay min] hold
-        lappend lines [list port $name $direction $setup $hold $setup_latency]
+        set setup [worst_end $from $port -path_delay max]
+        set hold [worst_end $from $port -path_delay min]
+        lappend lines [list port $name $direction $setup $hold]
         if {[incr count] % 100 == 0} {
             puts "abstract check: timed $count ports"
         }
@@ -248,17 +254,10 @@ proc run_side {name} {
 }
 
 # Compare the two sides
-# A bound by set_max_delay -ignore_clock_latency from a port leaves the capture clock's latency out of the flat
-# path, but the model's check arc holds that latency and can't leave it out. For those ports the model's slack
-# must exceed the flat slack by the capture latency of the flat path's end, so that the arc itself is checked.
+# The model holds the bounds of rst_n and presetn without the capture clock's latency, as the constraints set
+# them, so every port is compared alike.
 proc compare {} {
-    global limit corner abstract sdc
-    set unlatched_ports {}
-    foreach line [split [read_text $sdc] "\n"] {
-        if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency\M.*-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
-            lappend unlatched_ports {*}$names
-        }
-    }
+    global limit corner abstract sdc mode
     set flat {}
     set model {}
     foreach {name store} {flat flat model model} {
@@ -299,7 +298,7 @@ proc compare {} {
         if {![dict exists $model port $name]} {
             continue
         }
-        lassign $values direction flat_setup flat_hold flat_latency
+        lassign $values direction flat_setup flat_hold
         lassign [dict get $model port $name] model_direction model_setup model_hold
         if {$direction ne $model_direction} {
             lappend misses "port $name is $direction in the block and $model_direction in the model"
@@ -310,19 +309,8 @@ proc compare {} {
         }
         regsub {\[\d+\]$} $name "" base
         set group "$base ${direction}s"
-        set unlatched 0
-        foreach pattern $unlatched_ports {
-            if {[string match $pattern $name]} {
-                set unlatched 1
-            }
-        }
         foreach {check flat_slack model_slack} [list setup $flat_setup $model_setup hold $flat_hold $model_hold] {
             set kind [expr {$direction eq "input" ? "$check at the registers" : "clock to output, $check"}]
-            set shift 0.0
-            if {$unlatched && $check eq "setup" && $flat_latency ne "none"} {
-                set kind "setup less clock latency"
-                set shift $flat_latency
-            }
             set key [list $group $kind]
             if {![dict exists $groups $key]} {
                 dict set groups $key [dict create count 0 worst -1.0 port "" misses 0]
@@ -336,7 +324,7 @@ proc compare {} {
                 dict set groups $key misses [expr {[dict get $groups $key misses] + 1}]
                 continue
             }
-            set difference [expr {$model_slack - $flat_slack - $shift}]
+            set difference [expr {$model_slack - $flat_slack}]
             incr compared
             dict set groups $key count [expr {[dict get $groups $key count] + 1}]
             if {abs($difference) > [dict get $groups $key worst]} {
@@ -376,7 +364,7 @@ proc compare {} {
 
     # Print the table
     puts ""
-    puts "abstract check: $abstract at $corner against the flat block, limit [format %.3f $limit] ns"
+    puts "abstract check: $abstract in $mode mode at $corner against the flat block, limit [format %.3f $limit] ns"
     puts [format "%-24s %-30s %6s %8s %6s  %s" "Ports" "Compared" "Pairs" "Worst" "Misses" "Worst port"]
     set worst 0.0
     foreach key [lsort [dict keys $groups]] {
@@ -398,10 +386,6 @@ proc compare {} {
             [expr {$miss ? "  MISS" : ""}]]
     }
     puts "abstract check: $compared pairs compared, $untimed untimed on both sides, worst difference [format %.3f $worst] ns"
-    if {[llength $unlatched_ports]} {
-        puts "abstract check: setup of [join $unlatched_ports {, }] compared less the capture clock latency, which the\
-            model holds and their bound ignores"
-    }
 
     # Give the verdict
     if {$compared == 0} {
@@ -432,7 +416,7 @@ switch -- $side {
         write_text $work_dir/model.txt "[join $lines "\n"]\ndone\n"
     }
     "" {
-        puts "abstract check: $abstract against $netlist and $spef with $sdc"
+        puts "abstract check: $abstract in $mode mode against $netlist and $spef with $sdc"
         foreach path [list $netlist $spef $abstract $sdc] {
             if {![file readable $path]} {
                 error "abstract check: $path is missing"

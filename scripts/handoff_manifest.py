@@ -22,8 +22,11 @@ KINDS = (
     (r"lfe_pwr\.v", "netlist with supply pins (Verilog)"),
     (r"lfe_(func|scan_shift)_standalone\.sdc", "standalone constraints"),
     (r"lfe_(?P<corner>[a-z]+_[0-9n]+C_[0-9v]+)\.lib",
-     "timing model (Liberty) of the functional mode, without the exceptions of the constraints"),
-    (r"lfe_(?P<corner>[a-z]+_[0-9n]+C_[0-9v]+)\.spef", "parasitics (SPEF)"),
+     "timing model (Liberty) of the functional mode, with the reset bounds and without the exceptions of the "
+     "constraints that use -through or -to"),
+    (r"lfe_scan_shift_(?P<corner>[a-z]+_[0-9n]+C_[0-9v]+)\.lib",
+     "timing model (Liberty) of scan shift, without the exceptions of the constraints that use -through or -to"),
+    (r"lfe_(?P<corner>[a-z]+_[0-9n]+C_[0-9v]+)\.spef", "parasitics (SPEF), extracted with the kit's rules as in sign-off"),
     (r"rules/flow/rules\.tcl", "rule set-up script"),
     (r"rules/scripts/check_rules\.tcl", "rule check of a routed block"),
     (r"rules/(flow/settings|flow/kit|tools/pnr_hooks)\.tcl", "input of the rule scripts"),
@@ -36,7 +39,7 @@ def expected_files():
     names = ["lfe.gds", "lfe.def", "lfe.lef", "lfe.v", "lfe_pwr.v"]
     names += [f"lfe_{mode}_standalone.sdc" for mode in MODES]
     for corner in CORNERS:
-        names += [f"lfe_{corner}.lib", f"lfe_{corner}.spef"]
+        names += [f"lfe_{corner}.lib", f"lfe_scan_shift_{corner}.lib", f"lfe_{corner}.spef"]
     names += ["rules/flow/rules.tcl", "rules/flow/settings.tcl", "rules/flow/kit.tcl", "rules/tools/pnr_hooks.tcl",
               "rules/scripts/check_rules.tcl", "rules/rules/reserved_tracks.tcl", "rules/rules/padding.tcl",
               "rules/rules/clock_trunk.tcl", "rules/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef",

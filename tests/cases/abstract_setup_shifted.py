@@ -4,7 +4,6 @@
 import re
 import sys
 
-PIN = "desc_valid"
 SHIFT_NS = 0.100
 
 
@@ -15,8 +14,9 @@ def shift_values(line):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: abstract_setup_shifted.py ABSTRACT.lib SHIFTED.lib")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: abstract_setup_shifted.py ABSTRACT.lib SHIFTED.lib [PIN]")
+    pin = sys.argv[3] if len(sys.argv) == 4 else "desc_valid"
     with open(sys.argv[1]) as source:
         lines = source.readlines()
 
@@ -27,7 +27,7 @@ def main():
     shifted = 0
     output = []
     for line in lines:
-        if re.match(rf'\s*pin\("{re.escape(PIN)}"\)\s*{{', line):
+        if re.match(rf'\s*pin\("{re.escape(pin)}"\)\s*{{', line):
             in_pin = True
         if in_pin and group is None and re.match(r"\s*timing\(\)\s*{", line):
             group = []
@@ -48,10 +48,10 @@ def main():
             in_pin = False
 
     if not shifted:
-        sys.exit(f"abstract case: no setup arc of pin {PIN} in {sys.argv[1]}")
+        sys.exit(f"abstract case: no setup arc of pin {pin} in {sys.argv[1]}")
     with open(sys.argv[2], "w") as copy:
         copy.writelines(output)
-    print(f"abstract case: shifted {shifted} tables of the setup arc of {PIN} by {SHIFT_NS:.3f} ns into {sys.argv[2]}")
+    print(f"abstract case: shifted {shifted} tables of the setup arc of {pin} by {SHIFT_NS:.3f} ns into {sys.argv[2]}")
 
 
 if __name__ == "__main__":
