@@ -197,10 +197,13 @@ $(HANDOFF_WORK)/rules.done: $(RULE_SCRIPTS) $(BUILD)/rules/done $(BUILD)/kit/don
 	touch $@
 
 # Check the timing views of each corner against the flat block with its SPEF
+# The functional check also holds the model's clock latency to the insertion of the clock report, which reads
+# the same SPEF.
 $(HANDOFF_WORK)/timing_abstract_func_%.ok: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe_func_standalone.sdc \
-		scripts/check_timing_abstract.tcl
-	CHECK_MODE=func CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/abstract_check $(STA) \
-		scripts/check_timing_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/timing_abstract_func_$*.log
+		scripts/check_timing_abstract.tcl $(BUILD)/final/clock_report.ok
+	CHECK_MODE=func CHECK_CORNER=$* CHECK_VIEWS=$(HANDOFF) CHECK_WORK=$(HANDOFF_WORK)/abstract_check \
+		CHECK_CLOCK_REPORT=$(BUILD)/final/clock_report_$*.txt $(STA) scripts/check_timing_abstract.tcl 2>&1 \
+		| tee $(HANDOFF_WORK)/timing_abstract_func_$*.log
 	touch $@
 
 $(HANDOFF_WORK)/timing_abstract_scan_shift_%.ok: $(HANDOFF_WORK)/views.done $(HANDOFF)/lfe_scan_shift_standalone.sdc \
@@ -253,7 +256,8 @@ define expect_refusal
 endef
 BAD := $(HANDOFF_WORK)/bad
 
-HANDOFF_CASES := tests/cases/abstract_setup_shifted.py tests/cases/standalone_budget_without_latency.sed \
+HANDOFF_CASES := tests/cases/abstract_setup_shifted.py tests/cases/clock_report_other_extraction.py \
+	tests/cases/standalone_budget_without_latency.sed \
 	tests/cases/lef_abstract_obstruction_on_track.sed tests/cases/lef_abstract_pin_moved.py \
 	tests/cases/lef_abstract_obstruction_removed.py tests/cases/lef_abstract_wire_on_track.py \
 	tests/cases/handoff_missing_views.txt scripts/handoff_manifest.py scripts/lef_abstract.py
@@ -277,6 +281,14 @@ $(HANDOFF_WORK)/selftest.ok: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) $(HANDOFF_CASES)
 	$(call expect_refusal,the slow scan shift view with a scan input setup arc 100 ps late,CHECK_MODE=scan_shift \
 		CHECK_CORNER=slow CHECK_VIEWS=$(HANDOFF) CHECK_ABSTRACT=$(BAD)/scan_shift_shifted.lib \
 		CHECK_WORK=$(BAD)/abstract_check $(STA) scripts/check_timing_abstract.tcl,$(BAD)/scan_shift_shifted.log,^  scan_in\[0\] setup: slack)
+	python3 tests/cases/clock_report_other_extraction.py $(BUILD)/final/clock_report_slow.txt \
+		$(HANDOFF)/lfe_tt_025C_1v80.spef $(BAD)/clock_report_slow.txt
+	$(call expect_refusal,a slow clock report on other parasitics with insertion 100 ps late,CHECK_CORNER=slow \
+		CHECK_VIEWS=$(HANDOFF) CHECK_CLOCK_REPORT=$(BAD)/clock_report_slow.txt CHECK_WORK=$(BAD)/abstract_check \
+		$(STA) scripts/check_timing_abstract.tcl,$(BAD)/clock_report.log,^  clock clk insertion from the pin)
+	@grep -m 1 "^  the clock report read .*, not the hand-off SPEF" $(BAD)/clock_report.log || { \
+		echo "handoff: the clock report on other parasitics was not refused for them, see $(BAD)/clock_report.log" >&2; \
+		exit 1; }
 	sed -f tests/cases/standalone_budget_without_latency.sed $(HANDOFF)/lfe_func_standalone.sdc \
 		> $(BAD)/budget_without_latency.sdc
 	$(call expect_refusal,standalone constraints with a budget without its clock arrival,STANDALONE_STEP=prove \

@@ -3,11 +3,13 @@ source flow/settings.tcl
 
 # Name the mode, the corner, the views and the work folder
 # With CHECK_SIDE unset this session times the flat block and the model in a session of its own each, one corner
-# loaded, and compares them. CHECK_ABSTRACT and CHECK_SDC name other views to check.
+# loaded, and compares them. CHECK_ABSTRACT and CHECK_SDC name other views to check. CHECK_CLOCK_REPORT names the
+# figures of the clock report, whose insertion the model's clock latency must then match as well.
 set mode [setting_from_env CHECK_MODE func]
 set corner [setting_from_env CHECK_CORNER slow]
 set views_dir [setting_from_env CHECK_VIEWS $build_dir/handoff]
 set work_dir [file join [setting_from_env CHECK_WORK $build_dir/abstract_check] $mode $corner]
+set clock_report [setting_from_env CHECK_CLOCK_REPORT ""]
 set side [setting_from_env CHECK_SIDE ""]
 set session_program [setting_from_env CHECK_PROGRAM sta]
 # Largest difference in ns that the model may show against the flat block
@@ -139,6 +141,53 @@ proc clock_latencies {args} {
     return $lines
 }
 
+# Read the model's clock latency behind the driving cell of the project's constraints
+# The clock report measures insertion from the clock pin at the transition that this cell gives there, and with
+# the cell's delay, both without derates as well. The model's clock tree path is read at the transition that
+# the cell gives at the model's clock pin.
+proc driven_clock_latencies {} {
+    global mode_sdcs mode work_dir
+    set project_sdc [dict get $mode_sdcs $mode]
+    set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} [read_text $project_sdc]]
+    if {[llength $drivers] != 1 || ![regexp {\s-lib_cell\s+(\S+)} [lindex $drivers 0] -> cell]
+            || ![regexp {\s-pin\s+(\S+)} [lindex $drivers 0] -> cell_pin]} {
+        error "abstract check: $project_sdc sets no single driving cell"
+    }
+    unset_timing_derate
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set_driving_cell -lib_cell $cell -pin $cell_pin [get_ports [get_full_name $source]]
+        }
+    }
+    set path $work_dir/driven_latency.rpt
+    file delete $path
+    report_clock_latency -include_internal_latency -digits 6 > $path
+    set lines {}
+    set clock ""
+    set edge ""
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set edge ""
+            set network ""
+            set internal ""
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} {
+        } elseif {$edge ne "rise" || $clock eq ""} {
+        } elseif {[regexp {^\s+(-?[\d.]+)\s+network latency} $line -> network]} {
+        } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+internal clock latency} $line -> internal]} {
+        } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+latency\s*$} $line -> total]} {
+            if {$network eq "" || $internal eq ""} {
+                error "abstract check: the model's latency of $clock has no network or internal part in $path"
+            }
+            lappend lines [list driven $clock $network $internal $total]
+        }
+    }
+    if {![llength $lines]} {
+        error "abstract check: the model gave no clock latency behind $cell, see $path"
+    }
+    puts "abstract check: read the clock latency behind $cell/$cell_pin without derates"
+    return $lines
+}
+
 # Time the routed block flat
 # The clock tree path of the model is written without the derates, so the flat latency is read with them
 # unset, after the ports are timed.
@@ -220,6 +269,7 @@ proc time_model {} {
     read_constraints
     set lines [port_slacks]
     lappend lines {*}[clock_latencies -include_internal_latency]
+    lappend lines {*}[driven_clock_latencies]
     return $lines
 }
 
@@ -257,7 +307,7 @@ proc run_side {name} {
 # The model holds the bounds of rst_n and presetn without the capture clock's latency, as the constraints set
 # them, so every port is compared alike.
 proc compare {} {
-    global limit corner abstract sdc mode
+    global limit corner abstract sdc clock_report mode spef
     set flat {}
     set model {}
     foreach {name store} {flat flat model model} {
@@ -268,6 +318,9 @@ proc compare {} {
                 }
                 clock {
                     dict set $store clock "[lindex $line 1] [lindex $line 2]" [lrange $line 3 end]
+                }
+                driven {
+                    dict set $store driven [lindex $line 1] [lrange $line 2 end]
                 }
                 default {
                     error "abstract check: can't read '$line' of the $name side"
@@ -362,6 +415,76 @@ proc compare {} {
         }
     }
 
+    # Compare the clock report's insertion with the model's latency
+    # Both are read without derates on the rising edge at the latest clock pin, from the clock pin at the driving
+    # cell's transition and with the cell's delay.
+    set report_rows {}
+    if {$clock_report ne ""} {
+        set report_corner ""
+        set report_spef ""
+        set report {}
+        foreach line [split [string trim [read_text $clock_report]] "\n"] {
+            switch -- [lindex $line 0] {
+                corner {
+                    set report_corner [lindex $line 1]
+                }
+                parasitics {
+                    set report_spef [lindex $line 1]
+                }
+                clock {
+                    dict set report [lindex $line 1] [lrange $line 2 end]
+                }
+                design {
+                }
+                default {
+                    error "abstract check: can't read '$line' of $clock_report"
+                }
+            }
+        }
+        if {$report_corner ne $corner} {
+            error "abstract check: $clock_report is of the $report_corner corner, not $corner"
+        }
+
+        # Require the parasitics of the hand-off
+        if {$report_spef eq "" || ![file readable $report_spef] || [catch {exec cmp -s $report_spef $spef}]} {
+            lappend misses "the clock report read '$report_spef', not the hand-off SPEF $spef"
+        }
+        if {![dict size $report]} {
+            lappend misses "the clock report $clock_report gives no clock"
+        }
+        set driven {}
+        if {[dict exists $model driven]} {
+            set driven [dict get $model driven]
+        }
+        dict for {name row} $report {
+            if {![dict exists $driven $name]} {
+                lappend misses "clock $name of the clock report has no latency behind the driving cell in the model"
+                continue
+            }
+            lassign [dict get $driven $name] network internal total
+            foreach {label key model_value} [list "from the pin" nominal_insertion $internal \
+                    "with the driver" nominal_with_driver $total] {
+                if {![dict exists $row $key]} {
+                    error "abstract check: $clock_report gives no $key of $name"
+                }
+                set report_value [dict get $row $key]
+                set difference [expr {$model_value - $report_value}]
+                incr compared
+                set miss [expr {abs($difference) > $limit}]
+                if {$miss} {
+                    lappend misses [format "clock %s insertion %s: %.3f in the clock report, %.3f in the model" \
+                        $name $label $report_value $model_value]
+                }
+                lappend report_rows [list $name "insertion $label" $report_value $model_value $difference $miss]
+            }
+        }
+        dict for {name values} $driven {
+            if {![dict exists $report $name]} {
+                lappend misses "clock $name of the model is not in the clock report $clock_report"
+            }
+        }
+    }
+
     # Print the table
     puts ""
     puts "abstract check: $abstract in $mode mode at $corner against the flat block, limit [format %.3f $limit] ns"
@@ -384,6 +507,15 @@ proc compare {} {
         set worst [expr {max($worst, abs($difference))}]
         puts [format "%-24s %-30s %8.3f %8.3f %+8.3f%s" $label $kind $flat_value $model_value $difference \
             [expr {$miss ? "  MISS" : ""}]]
+    }
+    if {[llength $report_rows]} {
+        puts [format "%-24s %-30s %8s %8s %8s" "Clock report" "Without derates" "Report" "Model" "Diff"]
+        foreach row $report_rows {
+            lassign $row name kind report_value model_value difference miss
+            set worst [expr {max($worst, abs($difference))}]
+            puts [format "%-24s %-30s %8.3f %8.3f %+8.3f%s" $name $kind $report_value $model_value $difference \
+                [expr {$miss ? "  MISS" : ""}]]
+        }
     }
     puts "abstract check: $compared pairs compared, $untimed untimed on both sides, worst difference [format %.3f $worst] ns"
 
@@ -417,7 +549,12 @@ switch -- $side {
     }
     "" {
         puts "abstract check: $abstract in $mode mode against $netlist and $spef with $sdc"
-        foreach path [list $netlist $spef $abstract $sdc] {
+        set inputs [list $netlist $spef $abstract $sdc]
+        if {$clock_report ne ""} {
+            puts "abstract check: clock insertion from $clock_report"
+            lappend inputs $clock_report
+        }
+        foreach path $inputs {
             if {![file readable $path]} {
                 error "abstract check: $path is missing"
             }
