@@ -1,12 +1,15 @@
 # Timing abstract against the flat block
 source flow/settings.tcl
 
-# Name the corner, the views and the work folder
+# Name the mode, the corner, the views and the work folder
 # With CHECK_SIDE unset this session times the flat block and the model in a session of its own each, one corner
-# loaded, and compares them. CHECK_ABSTRACT and CHECK_SDC name other views to check.
+# loaded, and compares them. CHECK_ABSTRACT and CHECK_SDC name other views to check. CHECK_CLOCK_REPORT names the
+# figures of the clock report, whose insertion the model's clock latency must then match as well.
+set mode [setting_from_env CHECK_MODE func]
 set corner [setting_from_env CHECK_CORNER slow]
 set views_dir [setting_from_env CHECK_VIEWS $build_dir/handoff]
-set work_dir [file join [setting_from_env CHECK_WORK $build_dir/abstract_check] $corner]
+set work_dir [file join [setting_from_env CHECK_WORK $build_dir/abstract_check] $mode $corner]
+set clock_report [setting_from_env CHECK_CLOCK_REPORT ""]
 set side [setting_from_env CHECK_SIDE ""]
 set session_program [setting_from_env CHECK_PROGRAM sta]
 # Largest difference in ns that the model may show against the flat block
@@ -23,10 +26,15 @@ set cell_lib [dict get $corner_libs $corner]
 if {![regexp {__(([^_]+)_[^_]+_[^_]+)\.lib$} $cell_lib -> corner_name corner_key]} {
     error "abstract check: no corner name in $cell_lib"
 }
+set mode_sdcs [dict create func $sdc_file scan_shift $scan_sdc_file]
+if {![dict exists $mode_sdcs $mode]} {
+    error "abstract check: unknown mode $mode"
+}
+set model_name [expr {$mode eq "func" ? "lfe_$corner_name" : "lfe_${mode}_$corner_name"}]
 set netlist $views_dir/lfe.v
 set spef $views_dir/lfe_$corner_name.spef
-set abstract [setting_from_env CHECK_ABSTRACT $views_dir/lfe_$corner_name.lib]
-set sdc [setting_from_env CHECK_SDC $views_dir/lfe_func_standalone.sdc]
+set abstract [setting_from_env CHECK_ABSTRACT $views_dir/$model_name.lib]
+set sdc [setting_from_env CHECK_SDC $views_dir/lfe_${mode}_standalone.sdc]
 
 # Read a whole file, or fail
 proc read_text {path} {
@@ -45,12 +53,12 @@ proc write_text {path text} {
     close $channel
 }
 
-# Give the worst slack at a timing check or a port, with the capture clock's latency there, or none
+# Give the worst slack at a timing check or a port, or none
 # A bound by set_max_delay also ends paths at pins that case analysis cuts off, such as the bypass muxes of the
 # reset synchronizers. The model holds no such end, so those ends are passed over.
 proc worst_end {args} {
     foreach count {1 200} {
-        set worst [list none none]
+        set worst none
         set passed 0
         foreach path [find_timing_paths {*}$args -group_path_count $count -endpoint_path_count 1] {
             set end [get_full_name [get_property $path endpoint]]
@@ -59,8 +67,8 @@ proc worst_end {args} {
                 continue
             }
             set slack [get_property $path slack]
-            if {[lindex $worst 0] eq "none" || $slack < [lindex $worst 0]} {
-                set worst [list $slack [format %.6f [expr {[$path target_clk_delay] * 1e9}]]]
+            if {$worst eq "none" || $slack < $worst} {
+                set worst $slack
             }
         }
         if {!$passed} {
@@ -94,13 +102,13 @@ proc port_slacks {} {
         set name [get_full_name $port]
         set direction [get_property $port direction]
         if {$name in $sources} {
-            lappend lines [list port $name clock none none none]
+            lappend lines [list port $name clock none none]
             continue
         }
         set from [expr {$direction eq "input" ? "-from" : "-to"}]
-        lassign [worst_end $from $port -path_delay max] setup setup_latency
-        lassign [worst_end $from $port -path_delay min] hold
-        lappend lines [list port $name $direction $setup $hold $setup_latency]
+        set setup [worst_end $from $port -path_delay max]
+        set hold [worst_end $from $port -path_delay min]
+        lappend lines [list port $name $direction $setup $hold]
         if {[incr count] % 100 == 0} {
             puts "abstract check: timed $count ports"
         }
@@ -130,6 +138,53 @@ proc clock_latencies {args} {
     if {![llength $lines]} {
         error "abstract check: report_clock_latency gave no latency: $text"
     }
+    return $lines
+}
+
+# Read the model's clock latency behind the driving cell of the project's constraints
+# The clock report measures insertion from the clock pin at the transition that this cell gives there, and with
+# the cell's delay, both without derates as well. The model's clock tree path is read at the transition that
+# the cell gives at the model's clock pin.
+proc driven_clock_latencies {} {
+    global mode_sdcs mode work_dir
+    set project_sdc [dict get $mode_sdcs $mode]
+    set drivers [regexp -all -inline -line {^\s*set_driving_cell\s.*$} [read_text $project_sdc]]
+    if {[llength $drivers] != 1 || ![regexp {\s-lib_cell\s+(\S+)} [lindex $drivers 0] -> cell]
+            || ![regexp {\s-pin\s+(\S+)} [lindex $drivers 0] -> cell_pin]} {
+        error "abstract check: $project_sdc sets no single driving cell"
+    }
+    unset_timing_derate
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set_driving_cell -lib_cell $cell -pin $cell_pin [get_ports [get_full_name $source]]
+        }
+    }
+    set path $work_dir/driven_latency.rpt
+    file delete $path
+    report_clock_latency -include_internal_latency -digits 6 > $path
+    set lines {}
+    set clock ""
+    set edge ""
+    foreach line [split [read_text $path] "\n"] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set edge ""
+            set network ""
+            set internal ""
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} {
+        } elseif {$edge ne "rise" || $clock eq ""} {
+        } elseif {[regexp {^\s+(-?[\d.]+)\s+network latency} $line -> network]} {
+        } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+internal clock latency} $line -> internal]} {
+        } elseif {[regexp {^\s*-?[\d.]+\s+(-?[\d.]+)\s+latency\s*$} $line -> total]} {
+            if {$network eq "" || $internal eq ""} {
+                error "abstract check: the model's latency of $clock has no network or internal part in $path"
+            }
+            lappend lines [list driven $clock $network $internal $total]
+        }
+    }
+    if {![llength $lines]} {
+        error "abstract check: the model gave no clock latency behind $cell, see $path"
+    }
+    puts "abstract check: read the clock latency behind $cell/$cell_pin without derates"
     return $lines
 }
 
@@ -214,6 +269,7 @@ proc time_model {} {
     read_constraints
     set lines [port_slacks]
     lappend lines {*}[clock_latencies -include_internal_latency]
+    lappend lines {*}[driven_clock_latencies]
     return $lines
 }
 
@@ -248,17 +304,10 @@ proc run_side {name} {
 }
 
 # Compare the two sides
-# A bound by set_max_delay -ignore_clock_latency from a port leaves the capture clock's latency out of the flat
-# path, but the model's check arc holds that latency and can't leave it out. For those ports the model's slack
-# must exceed the flat slack by the capture latency of the flat path's end, so that the arc itself is checked.
+# The model holds the bounds of rst_n and presetn without the capture clock's latency, as the constraints set
+# them, so every port is compared alike.
 proc compare {} {
-    global limit corner abstract sdc
-    set unlatched_ports {}
-    foreach line [split [read_text $sdc] "\n"] {
-        if {[regexp {^\s*set_max_delay\s.*-ignore_clock_latency\M.*-from\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
-            lappend unlatched_ports {*}$names
-        }
-    }
+    global limit corner abstract sdc clock_report mode spef
     set flat {}
     set model {}
     foreach {name store} {flat flat model model} {
@@ -269,6 +318,9 @@ proc compare {} {
                 }
                 clock {
                     dict set $store clock "[lindex $line 1] [lindex $line 2]" [lrange $line 3 end]
+                }
+                driven {
+                    dict set $store driven [lindex $line 1] [lrange $line 2 end]
                 }
                 default {
                     error "abstract check: can't read '$line' of the $name side"
@@ -299,7 +351,7 @@ proc compare {} {
         if {![dict exists $model port $name]} {
             continue
         }
-        lassign $values direction flat_setup flat_hold flat_latency
+        lassign $values direction flat_setup flat_hold
         lassign [dict get $model port $name] model_direction model_setup model_hold
         if {$direction ne $model_direction} {
             lappend misses "port $name is $direction in the block and $model_direction in the model"
@@ -310,19 +362,8 @@ proc compare {} {
         }
         regsub {\[\d+\]$} $name "" base
         set group "$base ${direction}s"
-        set unlatched 0
-        foreach pattern $unlatched_ports {
-            if {[string match $pattern $name]} {
-                set unlatched 1
-            }
-        }
         foreach {check flat_slack model_slack} [list setup $flat_setup $model_setup hold $flat_hold $model_hold] {
             set kind [expr {$direction eq "input" ? "$check at the registers" : "clock to output, $check"}]
-            set shift 0.0
-            if {$unlatched && $check eq "setup" && $flat_latency ne "none"} {
-                set kind "setup less clock latency"
-                set shift $flat_latency
-            }
             set key [list $group $kind]
             if {![dict exists $groups $key]} {
                 dict set groups $key [dict create count 0 worst -1.0 port "" misses 0]
@@ -336,7 +377,7 @@ proc compare {} {
                 dict set groups $key misses [expr {[dict get $groups $key misses] + 1}]
                 continue
             }
-            set difference [expr {$model_slack - $flat_slack - $shift}]
+            set difference [expr {$model_slack - $flat_slack}]
             incr compared
             dict set groups $key count [expr {[dict get $groups $key count] + 1}]
             if {abs($difference) > [dict get $groups $key worst]} {
@@ -374,9 +415,79 @@ proc compare {} {
         }
     }
 
+    # Compare the clock report's insertion with the model's latency
+    # Both are read without derates on the rising edge at the latest clock pin, from the clock pin at the driving
+    # cell's transition and with the cell's delay.
+    set report_rows {}
+    if {$clock_report ne ""} {
+        set report_corner ""
+        set report_spef ""
+        set report {}
+        foreach line [split [string trim [read_text $clock_report]] "\n"] {
+            switch -- [lindex $line 0] {
+                corner {
+                    set report_corner [lindex $line 1]
+                }
+                parasitics {
+                    set report_spef [lindex $line 1]
+                }
+                clock {
+                    dict set report [lindex $line 1] [lrange $line 2 end]
+                }
+                design {
+                }
+                default {
+                    error "abstract check: can't read '$line' of $clock_report"
+                }
+            }
+        }
+        if {$report_corner ne $corner} {
+            error "abstract check: $clock_report is of the $report_corner corner, not $corner"
+        }
+
+        # Require the parasitics of the hand-off
+        if {$report_spef eq "" || ![file readable $report_spef] || [catch {exec cmp -s $report_spef $spef}]} {
+            lappend misses "the clock report read '$report_spef', not the hand-off SPEF $spef"
+        }
+        if {![dict size $report]} {
+            lappend misses "the clock report $clock_report gives no clock"
+        }
+        set driven {}
+        if {[dict exists $model driven]} {
+            set driven [dict get $model driven]
+        }
+        dict for {name row} $report {
+            if {![dict exists $driven $name]} {
+                lappend misses "clock $name of the clock report has no latency behind the driving cell in the model"
+                continue
+            }
+            lassign [dict get $driven $name] network internal total
+            foreach {label key model_value} [list "from the pin" nominal_insertion $internal \
+                    "with the driver" nominal_with_driver $total] {
+                if {![dict exists $row $key]} {
+                    error "abstract check: $clock_report gives no $key of $name"
+                }
+                set report_value [dict get $row $key]
+                set difference [expr {$model_value - $report_value}]
+                incr compared
+                set miss [expr {abs($difference) > $limit}]
+                if {$miss} {
+                    lappend misses [format "clock %s insertion %s: %.3f in the clock report, %.3f in the model" \
+                        $name $label $report_value $model_value]
+                }
+                lappend report_rows [list $name "insertion $label" $report_value $model_value $difference $miss]
+            }
+        }
+        dict for {name values} $driven {
+            if {![dict exists $report $name]} {
+                lappend misses "clock $name of the model is not in the clock report $clock_report"
+            }
+        }
+    }
+
     # Print the table
     puts ""
-    puts "abstract check: $abstract at $corner against the flat block, limit [format %.3f $limit] ns"
+    puts "abstract check: $abstract in $mode mode at $corner against the flat block, limit [format %.3f $limit] ns"
     puts [format "%-24s %-30s %6s %8s %6s  %s" "Ports" "Compared" "Pairs" "Worst" "Misses" "Worst port"]
     set worst 0.0
     foreach key [lsort [dict keys $groups]] {
@@ -397,11 +508,16 @@ proc compare {} {
         puts [format "%-24s %-30s %8.3f %8.3f %+8.3f%s" $label $kind $flat_value $model_value $difference \
             [expr {$miss ? "  MISS" : ""}]]
     }
-    puts "abstract check: $compared pairs compared, $untimed untimed on both sides, worst difference [format %.3f $worst] ns"
-    if {[llength $unlatched_ports]} {
-        puts "abstract check: setup of [join $unlatched_ports {, }] compared less the capture clock latency, which the\
-            model holds and their bound ignores"
+    if {[llength $report_rows]} {
+        puts [format "%-24s %-30s %8s %8s %8s" "Clock report" "Without derates" "Report" "Model" "Diff"]
+        foreach row $report_rows {
+            lassign $row name kind report_value model_value difference miss
+            set worst [expr {max($worst, abs($difference))}]
+            puts [format "%-24s %-30s %8.3f %8.3f %+8.3f%s" $name $kind $report_value $model_value $difference \
+                [expr {$miss ? "  MISS" : ""}]]
+        }
     }
+    puts "abstract check: $compared pairs compared, $untimed untimed on both sides, worst difference [format %.3f $worst] ns"
 
     # Give the verdict
     if {$compared == 0} {
@@ -432,8 +548,13 @@ switch -- $side {
         write_text $work_dir/model.txt "[join $lines "\n"]\ndone\n"
     }
     "" {
-        puts "abstract check: $abstract against $netlist and $spef with $sdc"
-        foreach path [list $netlist $spef $abstract $sdc] {
+        puts "abstract check: $abstract in $mode mode against $netlist and $spef with $sdc"
+        set inputs [list $netlist $spef $abstract $sdc]
+        if {$clock_report ne ""} {
+            puts "abstract check: clock insertion from $clock_report"
+            lappend inputs $clock_report
+        }
+        foreach path $inputs {
             if {![file readable $path]} {
                 error "abstract check: $path is missing"
             }
