@@ -582,6 +582,36 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r23_release12_clock.rst`_
+   * - R75
+     - scratch build, not committed
+     - clock power attempt: a box for each CAM entry; tree stage 2,567 gate copies and 22.50 mW at tt (activity 0.1), global route failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r24_clock_power.rst`_
+   * - R76
+     - scratch build, not committed
+     - clock power attempt: stripes and slabs of CAM registers; best 2,585 gate copies at the tree stage, global route failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r24_clock_power.rst`_
+   * - R77
+     - scratch build, not committed
+     - clock power attempt: one CAM write gate (RTL change, not kept); bench passed, equivalent; final failed in slew sizing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r24_clock_power.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -606,3 +636,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r21_scan_shift_clocks.rst: r21_scan_shift_clocks.rst
 .. _r22_release.rst: r22_release.rst
 .. _r23_release12_clock.rst: r23_release12_clock.rst
+.. _r24_clock_power.rst: r24_clock_power.rst
