@@ -295,3 +295,50 @@ the routed block and its records. Each row gives the item, the change and the ru
        (plan, Trunk nets).
      - R60 and R63: trunk share 90.7% at global route and 94.7% routed; skew 0.621 ns at ss, 0.079 ns under
        the limit and 0.021 ns over the aim
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The clock report read the router's extraction, while sign-off, the hand-off SPEF and the Liberty model read
+       the kit's rules: 3.477 ns at ss on the report against 3.584 ns on sign-off's style of extraction with the
+       driving cell, 16 ps from the limit.
+     - serious
+     - ``make parasitics`` extracts the routed block in openroad with the kit's rules of each corner, as sign-off
+       does; the clock report and the hand-off read those SPEF files. Insertion is measured from the clock pin, at
+       the transition that the constraints' driving cell gives there, and printed with and without that cell's
+       delay (plan, Budget).
+     - release run R78: the report reads 3.411 ns from the pin and 3.584 ns with the driver at ss; the hand-off
+       check holds the model's clock latency to the report within 25 ps at each corner, and refuses a report on
+       other parasitics with insertion 100 ps late (``runs/r25_release13.rst``)
+   * - R-2
+     - The timing model covered functional mode only and held no bounds for ``rst_n`` and ``presetn``.
+     - serious
+     - Each corner gets a scan shift model, written in a session of its own; the functional models' ``rst_n`` and
+       ``presetn`` arcs are written again from the bounds that the constraints set, without the capture clock's
+       latency.
+     - ``make handoff`` in R78: both modes and both reset ports checked against the flat block within 25 ps at
+       every corner; a 100 ps shift of the ``rst_n`` bound and of a ``scan_in`` arc are refused
+   * - R-3
+     - The README called releases tagged that a fresh clone shows no tag of, and no record gave the checksums
+       behind "byte for byte".
+     - moderate
+     - Releases are named by commit; tags are stated as local to the original repository. The release record gives
+       the SHA-256 of the final netlist, the DEF and each hand-off view.
+     - ``runs/r25_release13.rst``
+   * - R-4
+     - The README gave 29 of 30 mutants, where sign-off on another machine gave 28 of 30, with survivor 3 left
+       undecided beside survivor 8.
+     - moderate
+     - The README gives the count as the release run's sign-off gave it, names both survivors, and points to the
+       project's proof of survivor 3.
+     - README, from R78; ``runs/r19_mutant_proof.rst``

@@ -612,6 +612,16 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r24_clock_power.rst`_
+   * - R78
+     - 8121f90, clean checkout
+     - release 1.3: synthesis to GDS, own scripts, release run and hand-off: SIGNOFF PASS; block of R72 byte for byte
+     - +0.541
+     - 0
+     - +0.084
+     - \-
+     - 0
+     - 839,990 µm² of cells
+     - `r25_release13.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -637,3 +647,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r22_release.rst: r22_release.rst
 .. _r23_release12_clock.rst: r23_release12_clock.rst
 .. _r24_clock_power.rst: r24_clock_power.rst
+.. _r25_release13.rst: r25_release13.rst
