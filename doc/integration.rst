@@ -434,41 +434,51 @@ These arrivals were timed for these notes by openroad on the final DEF of R62, w
 and with the functional constraints, once without and once with their driving cells. They come from no script of
 the project. The reference registers that these sessions found have the arrivals of the stand-alone SDC.
 
-The project's clock report (``make clock-report``) judges insertion, the latest late arrival, and skew, the
-spread of the late arrivals, with the ``buf_4`` driver of the constraints on the clock pin. It extracts the block
-in its own session, and reads within 1 ps of the last three columns above.
+The project's clock report (``make clock-report``) judges insertion, the latest late arrival less the arrival at
+the clock pin's own input, at the transition that the constraints' ``buf_4`` driver gives there, and skew, the
+spread of the late arrivals. It reads the SPEF of ``make parasitics``, openroad's extraction with the kit's rules
+as sign-off extracts, which is also the hand-off SPEF, and prints insertion from the pin and with the driver's own
+delay. The hand-off check holds the Liberty model's clock latency to it within 25 ps at every corner. The table
+above rests on the router's extraction of R62; the report of the release run R78 reads:
 
-.. list-table:: Clock report of R62 (ns)
+.. list-table:: Clock report of R78 (ns), kit's extraction rules
    :header-rows: 1
 
    * - Clock
      - Corner
-     - Insertion
+     - Insertion from the pin
+     - With the driver
      - Skew
    * - ``clk``
      - ss
-     - 3.477
-     - 0.621
+     - 3.411
+     - 3.584
+     - 0.641
    * - ``clk``
      - tt
-     - 1.875
-     - 0.344
+     - 1.863
+     - 1.966
+     - 0.305
    * - ``clk``
      - ff
-     - 1.257
-     - 0.237
+     - 1.248
+     - 1.322
+     - 0.200
    * - ``pclk``
      - ss
-     - 3.031
-     - 0.159
+     - 2.842
+     - 3.017
+     - 0.150
    * - ``pclk``
      - tt
+     - 1.565
      - 1.670
-     - 0.065
+     - 0.061
    * - ``pclk``
      - ff
-     - 1.128
-     - 0.038
+     - 1.054
+     - 1.129
+     - 0.035
 
 The specification's limits are 3.6 ns of insertion and 0.7 ns of skew, and the report passes at every corner.
 
@@ -713,27 +723,25 @@ Limits and what was not checked
 
    * - Limit
      - What it means for you
-   * - functional mode only
-     - The Liberty models hold the functional mode, with ``scan_en`` and ``scan_mode`` at 0. Time scan shift flat
-       with the netlist, the SPEF and ``lfe_scan_shift_standalone.sdc``.
+   * - modes
+     - Each corner has a functional and a scan shift model (``lfe_scan_shift_*.lib``), each written in a session
+       of its own and checked against the flat block within 25 ps.
    * - exceptions with ``-through`` or ``-to``
      - The model writer leaves out every exception of the constraints that uses ``-through`` or ``-to``, and
        warns so for each model. The model may therefore be tighter than the block. At the ports of R62 the
        hand-off check still found it within 7 ps of the flat block at every corner.
    * - ``rst_n`` and ``presetn``
-     - Their bounds of 12.8 ns and 20.0 ns leave out clock latency (``-ignore_clock_latency``), but the model's
-       check arcs hold it. On the model their setup slack therefore reads larger than on the flat block by the
-       clock arrival at the receiving register (see Clocks). Time these two pins flat, or take that arrival off.
+     - The functional models' arcs of these two pins are written from the bounds that the constraints set (12.8 ns
+       and 20.0 ns, without clock latency), measured on the flat block, and checked against it within 25 ps.
    * - manifest commit
      - The manifest records the commit checked out when it is written, not the commit of each script that wrote a
-       view. For the release build R72 it records b8e1714 with a clean working tree, and its stamps show that the
+       view. For the release build R78 it records 8121f90 with a clean working tree, and its stamps show that the
        block itself was built from the sources of that commit. A view written from a working tree with changes would not say which
        of them it used.
    * - extraction
-     - The SPEF and every arrival and clock report figure above rest on the router's extraction. Sign-off
-       extracts in another way. On the final DEF of R62 at ss, openroad's extractor with sign-off's rules read
-       ``clk`` about 0.1 ns later (mean 2.852 ns, latest 3.311 ns, and 3.584 ns with the ``buf_4`` driver) and
-       ``pclk`` within 0.01 ns. Sign-off's own figures for R62 are those of R63.
+     - The hand-off SPEF and the clock report rest on openroad's extraction with the kit's rules, as sign-off
+       extracts. The arrival table above (R62) rests on the router's extraction, which read ``clk`` about 0.1 ns
+       early at ss.
    * - SRAM timing view
      - The SRAM macros have only a typical timing view, which every corner uses with a 10% derate. Every timing
        figure of a path that starts or ends at a macro is an estimate, and the clock arrivals at the macro clock
