@@ -159,15 +159,22 @@ set clock_apb_region_depth 1
 set clock_gate_master sky130_fd_sc_hd__sdlclkp_4
 set clock_gate_loads 10
 set clock_gate_span 60.0
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_leaf_loads 16
-set clock_leaf_span 80.0
+# The leaf buffer that stands in for a gate copy over ungated registers matches the copy's delay and reach. On the
+# release 1.3 block a clkbuf_8 over at most 16 registers within 80 um read 0.321 ns at ss on sign-off's extraction
+# against the copies' 0.375 ns, and the block's earliest register sat behind one; a clkbuf_4 reads about 0.03 ns
+# slower than a clkbuf_8 at such loads and spends less power
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_loads 10
+set clock_leaf_span 60.0
 set read_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
 set clock_apb_delay_cell sky130_fd_sc_hd__clkbuf_16
 set clock_apb_match 0.15
 set clock_apb_headroom 0.5
 set clock_balance_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_balance_step 0.5
+# A region whose mean arrival lies a balance step or more under the latest region's gets a balance buffer for each
+# step. A clkbuf_16 ahead of a region inverter adds 0.28 to 0.36 ns at ss, so a step of 0.4 ns raises the early
+# regions without taking any past the latest; at 0.5 ns the routed regions of release 1.3 kept 0.5 ns of spread
+set clock_balance_step 0.4
 set clock_balance_overshoot 0.05
 set read_hold_margin 0.05
 set clock_max_skew 0.7
