@@ -214,6 +214,87 @@ for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
     puts "slew sizing: round $round of diodes on [llength $violating] nets, $diodes diodes in all;\
         $antenna_count antenna violations after it"
 }
+
+# Split the nets that the diodes did not cure
+# As in the routed repairs, a violation of the side-area rule on a long met4 run stays after diodes, since each
+# diode raises the allowed ratio by little: in a build with matched leaf buffers, three rounds left two nets at
+# side-area ratios of 490 and 665 against 400. A buffer halfway between the driver and the middle of the loads
+# halves the run that the loads' gates see, and both halves are routed again in the same way as above.
+proc split_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+set split_buffers {}
+if {$antenna_count > 0} {
+    set violating [antenna_nets $stage_dir/antenna_split.rpt]
+    if {[llength $violating] == 0} {
+        error "slew sizing: check_antennas counts $antenna_count violations, and its report names no net"
+    }
+    global_route -start_incremental
+    foreach name $violating {
+        set net [$block findNet $name]
+        set driver ""
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal] && [[$iterm getInst] getMaster] ne $diode_master} {
+                lassign [split_place $iterm] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        if {[llength $pins] == 0} {
+            error "slew sizing: antenna net $name has no load"
+        }
+        if {$driver ne ""} {
+            lassign [split_place $driver] driver_x driver_y
+        } else {
+            # An input port drives the net: the buffer goes halfway from the port's pin
+            set bterms [$net getBTerms]
+            if {[llength $bterms] != 1} {
+                error "slew sizing: antenna net $name has no driving cell and [llength $bterms] ports"
+            }
+            set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+            set driver_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set driver_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        set load_x [expr {$sum_x / [llength $pins]}]
+        set load_y [expr {$sum_y / [llength $pins]}]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        # The leaf clock gates keep their size under dont_touch, which also bars a buffer ahead of their enable
+        # pins, so the loads are let go for the insertion and held again after it.
+        set held {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+                lappend held [$iterm getInst]
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+        insert_buffer -buffer_cell $antenna_split_buffer -load_pins [get_pins $pins] \
+            -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+            -buffer_name slew_sizing_antenna_split -net_name slew_sizing_antenna_split
+        foreach inst $held {
+            $inst setDoNotTouch 1
+        }
+        lappend split_buffers $name
+    }
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    route_without_antenna_cure $detail_route_seconds -output_drc $stage_dir/drc_antenna.rpt \
+        -bottom_routing_layer met1 -top_routing_layer met5
+    set antenna_count [check_antennas]
+    puts "slew sizing: [llength $split_buffers] nets split by a buffer; $antenna_count antenna violations after it"
+}
 set reached [signal_nets_on_met5 [clock_trunk_nets]]
 puts "slew sizing: $antenna_count antenna violations and [llength $reached] signal nets on met5"
 if {$antenna_count > 0 || [llength $reached] > 0} {
