@@ -253,9 +253,9 @@ count of stages.
      - about 280
      - the leaf cells of its region, at most 0.25 pF by estimate
    * - leaf cell
-     - ``sdlclkp_4`` gate copy or ``clkbuf_8`` leaf buffer
-     - about 6,600
-     - at most 10 registers within 60 µm (gate) or 16 within 80 µm (buffer), or one macro clock pin
+     - ``sdlclkp_4`` gate copy or ``clkbuf_4`` leaf buffer
+     - about 6,700
+     - at most 10 registers within 60 µm, or one macro clock pin
 
 The west hub stands at 1,000 x 1,200 µm and the east hub at 2,300 x 1,150 µm, both in the band between the macro
 rows, and each region hangs on the nearer hub. Each trunk rises along the west edge and runs east along the band.
@@ -393,12 +393,19 @@ Balance
 
 After the tree is laid and legalized, each region's mean arrival at its registers and macro clock pins is read
 on wire estimates that follow the extraction rules. A region whose mean lies under the latest region's by a
-full balance step (0.5 ns) or more gets one ``clkbuf_16`` balance buffer ahead of its inverter for each step.
+full balance step (0.4 ns) or more gets one ``clkbuf_16`` balance buffer ahead of its inverter for each step.
 Such a buffer adds only 0.28 to 0.36 ns at ss, since it sharpens the region inverter's input and takes load off
 the spine, so a buffered region stays under the latest and the insertion is not raised. After routing, the clock
 balance stage measures the regions again on the extracted wires, adds buffers ahead of the regions that came out
 early by a step less 0.05 ns or more, and takes a region's own balance buffers out first where it came out later
-than the rest could be.
+than the rest could be. With a step of 0.5 ns the routed regions of release 1.3 kept 0.52 ns of spread between
+their means after that stage; a step of 0.4 ns, with the leaf buffers below, took it to 0.39 ns
+(``runs/r26_clock_skew.rst``).
+
+The registers without a clock gate hang on leaf buffers that stand in for gate copies, under the same rule of at
+most 10 registers within 60 µm, so that they reach the same depth at about the same delay. A ``clkbuf_8`` over
+up to 16 registers within 80 µm took 0.321 ns on average at ss against the copies' 0.375 ns, and the block's
+earliest register sat behind one; a ``clkbuf_4`` takes about 0.03 ns more at such loads.
 
 Macro read hold
 ~~~~~~~~~~~~~~~

@@ -622,6 +622,76 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 0
      - 839,990 µm² of cells
      - `r25_release13.rst`_
+   * - R79
+     - 77c5197, empty build folder
+     - release 1.3 built again: final netlist and DEF of R78 byte for byte; clock report 3.411 ns from the pin at ss, 0.641 ns of skew; stage-by-stage clock paths read
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
+   * - R80
+     - scratch build, not committed
+     - insertion attempt: a root inverter for each trunk; tree stage latest register 3.253 ns against 3.147, the port's transition doubled; not routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
+   * - R81
+     - scratch build, not committed
+     - insertion attempt: spines at most 0.40 pF; routed after clock balance 4.022 ns and 0.939 ns of skew against 3.475 and 0.621
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
+   * - R82
+     - scratch build, not committed
+     - insertion attempt: spines 0.40 pF and regions 0.20 pF; routed after clock balance 3.825 ns and 0.819 ns
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
+   * - R83
+     - scratch build, settings of 0c7755b in part
+     - skew: balance step 0.4 ns; routed after clock balance 3.468 ns, 0.599 ns of skew
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
+   * - R84
+     - scratch build, settings of 0c7755b in part
+     - skew: leaf buffers matched to the gate copies; routed after clock balance 3.397 ns, 0.621 ns, 45.78 mW of clock power at tt (activity 0.1)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
+   * - R85
+     - scratch build, 0c7755b and 4fa7751
+     - both changes to the final block; slew sizing stopped on two antenna nets until 4fa7751; clock report at ss 3.371 ns from the pin, 0.552 ns of skew
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `r26_clock_skew.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -648,3 +718,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r23_release12_clock.rst: r23_release12_clock.rst
 .. _r24_clock_power.rst: r24_clock_power.rst
 .. _r25_release13.rst: r25_release13.rst
+.. _r26_clock_skew.rst: r26_clock_skew.rst
