@@ -15,7 +15,7 @@ include tools/tools.mk
 -include tools/sim.mk
 
 .PHONY: all synth equivalence early floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair \
-	slew_sizing hole_fill final handoff FORCE
+	slew_sizing port_hold hole_fill final handoff FORCE
 
 all: synth equivalence route_trial
 
@@ -59,7 +59,7 @@ ifndef run_layout_stage
 run_layout_stage = $(error tools/pnr.mk defines no run_layout_stage)
 endif
 FLOW_STEPS := kit rules floorplan pdn place cts scan_hold route_trial route clock_balance scan_repair timing_repair \
-	slew_sizing hole_fill final
+	slew_sizing port_hold hole_fill final
 FLOW_COMMON = $(filter-out $(FLOW_STEPS:%=flow/%.tcl),$(wildcard flow/*))
 floorplan_input ?= $(BUILD)/synth/lfe.v
 place_input ?= $(BUILD)/floorplan/lfe.odb
@@ -71,7 +71,8 @@ clock_balance_input ?= $(BUILD)/route/lfe.odb
 scan_repair_input ?= $(BUILD)/clock_balance/lfe.odb
 timing_repair_input ?= $(BUILD)/scan_repair/lfe.odb
 slew_sizing_input ?= $(BUILD)/timing_repair/lfe.odb
-hole_fill_input ?= $(BUILD)/slew_sizing/lfe.odb
+port_hold_input ?= $(BUILD)/slew_sizing/lfe.odb
+hole_fill_input ?= $(BUILD)/port_hold/lfe.odb
 final_input ?= $(BUILD)/hole_fill/lfe.odb
 # Scripts that a stage runs besides its own
 hole_fill_scripts := scripts/find_metal_holes.py
@@ -91,8 +92,8 @@ $(BUILD)/$(1)/lfe.odb: $(BUILD)/$(1)/inputs.sha256
 $(1): $(BUILD)/$(1)/lfe.odb
 endef
 
-$(foreach stage,floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair slew_sizing hole_fill \
-	final,$(eval $(call layout_stage,$(stage))))
+$(foreach stage,floorplan place cts scan_hold route_trial route clock_balance scan_repair timing_repair slew_sizing port_hold \
+	hole_fill final,$(eval $(call layout_stage,$(stage))))
 
 # GDS of the routed block
 # The cells and the macro are merged from the kit's own layouts.
@@ -328,7 +329,7 @@ handoff-checks: $(HANDOFF_CHECKS)
 # Write the manifest of the checked views
 # The stamps of the stages that built the block show whether its sources are those of the commit.
 BLOCK_STAMPS := $(foreach stage,synth kit rules floorplan pdn place cts scan_hold route clock_balance scan_repair \
-	timing_repair slew_sizing hole_fill final,$(BUILD)/$(stage)/inputs.sha256)
+	timing_repair slew_sizing port_hold hole_fill final,$(BUILD)/$(stage)/inputs.sha256)
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS) handoff-selftest
 	python3 scripts/handoff_manifest.py $(HANDOFF) --stamps $(BLOCK_STAMPS)

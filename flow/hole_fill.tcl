@@ -10,8 +10,8 @@ read_lef $cell_lef
 read_lef $macro_lef
 read_liberty $slow_lib
 read_liberty $macro_lib
-set input_def [stage_file slew_sizing def]
-read_db [stage_file slew_sizing odb]
+set input_def [stage_file port_hold def]
+read_db [stage_file port_hold odb]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set hole_dir $build_dir/hole_fill
