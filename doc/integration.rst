@@ -439,9 +439,9 @@ the clock pin's own input, at the transition that the constraints' ``buf_4`` dri
 spread of the late arrivals. It reads the SPEF of ``make parasitics``, openroad's extraction with the kit's rules
 as sign-off extracts, which is also the hand-off SPEF, and prints insertion from the pin and with the driver's own
 delay. The hand-off check holds the Liberty model's clock latency to it within 25 ps at every corner. The table
-above rests on the router's extraction of R62; the report of the release run R78 reads:
+above rests on the router's extraction of R62; the report of the release run R87 (release 1.4) reads:
 
-.. list-table:: Clock report of R78 (ns), kit's extraction rules
+.. list-table:: Clock report of R87 (ns), kit's extraction rules
    :header-rows: 1
 
    * - Clock
@@ -451,34 +451,34 @@ above rests on the router's extraction of R62; the report of the release run R78
      - Skew
    * - ``clk``
      - ss
-     - 3.411
-     - 3.584
-     - 0.641
+     - 3.371
+     - 3.552
+     - 0.552
    * - ``clk``
      - tt
-     - 1.863
-     - 1.966
-     - 0.305
+     - 1.842
+     - 1.950
+     - 0.282
    * - ``clk``
      - ff
-     - 1.248
-     - 1.322
-     - 0.200
+     - 1.239
+     - 1.316
+     - 0.186
    * - ``pclk``
      - ss
-     - 2.842
-     - 3.017
-     - 0.150
+     - 2.834
+     - 3.032
+     - 0.117
    * - ``pclk``
      - tt
-     - 1.565
-     - 1.670
-     - 0.061
+     - 1.557
+     - 1.674
+     - 0.043
    * - ``pclk``
      - ff
-     - 1.054
-     - 1.129
-     - 0.035
+     - 1.049
+     - 1.132
+     - 0.024
 
 The specification's limits are 3.6 ns of insertion and 0.7 ns of skew, and the report passes at every corner.
 
@@ -735,7 +735,7 @@ Limits and what was not checked
        and 20.0 ns, without clock latency), measured on the flat block, and checked against it within 25 ps.
    * - manifest commit
      - The manifest records the commit checked out when it is written, not the commit of each script that wrote a
-       view. For the release build R78 it records 8121f90 with a clean working tree, and its stamps show that the
+       view. For the release build R87 it records 933ce26 with a clean working tree, and its stamps show that the
        block itself was built from the sources of that commit. A view written from a working tree with changes would not say which
        of them it used.
    * - extraction

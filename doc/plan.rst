@@ -287,8 +287,9 @@ Budget
 Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. Insertion is measured from
 the clock pin, at the input transition that the constraints' driving cell gives there; the driving cell's own
 delay belongs to the chip, and the 3.6 ns limit is held with it. The clock report measures it on the same
-extraction as the hand-off SPEF of each corner (the kit's rules): on the release 1.3 block (R78) 3.411 ns at ss
-from the pin, 3.584 ns with the driving cell, with 0.641 ns of skew. The table gives the stages
+extraction as the hand-off SPEF of each corner (the kit's rules): on the release 1.4 block (R87) 3.371 ns at ss
+from the pin, 3.552 ns with the driving cell, with 0.552 ns of skew (release 1.3, R78: 3.411 ns, 3.584 ns and
+0.641 ns). The table gives the stages
 to the farthest register, computed by ``scripts/clock_budget.py`` from the leaf cells' places on the routed block
 of run R57. Each stage's delay and output slew come from the ss_100C_1v60 Liberty tables, interpolated in input
 slew and load and taken times 1.05 for the late derate. Loads are the stage's spanning wire with 12% detour plus
@@ -462,6 +463,13 @@ counts, and last in functional mode with a setup margin of 0.5 ns. That stage en
 and load, with a 10% margin, for which ``scan_mode`` alone is let go: case analysis holds it in both modes, so no
 other repair sees the slew on its nets to the reset bypass muxes. Letting it go for the whole functional repair
 made timing chase paths through the bypass muxes that no mode has (run R38).
+
+After slew sizing, a port hold stage times scan shift at ff on the kit's fast extraction, with the scan
+constraints read after the parasitics as sign-off reads them, and puts a ``dlygate4sd1_1`` ahead of each register
+input that a scan port reaches with under 0.20 ns of hold. The scan port budgets count from the register nearest
+the mean clock arrival, and which register that is depends on the parasitics and the timer: on the block of R86
+sign-off read 0.069 ns of hold from ``scan_in[6]`` where the scan repair had read 0.14 ns, and the router's own
+timer read 0.127 ns on sign-off's extraction. The stage put six cells in on that block (``runs/r27_release14.rst``).
 
 Power grid
 ----------

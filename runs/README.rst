@@ -692,6 +692,26 @@ view or on estimated wires are estimates. The records beside this file give the 
      - \-
      - \-
      - `r26_clock_skew.rst`_
+   * - R86
+     - 4fa7751, clean checkout
+     - matched leaf buffers and 0.4 ns balance steps: synthesis to GDS, own scripts, recording run: SIGNOFF PASS; hold +0.069 ns in scan shift at ff, under release 1.3's margin; not a release
+     - +0.481
+     - 0
+     - +0.069
+     - \-
+     - 0
+     - 834,948 µm² of cells
+     - `r27_release14.rst`_
+   * - R87
+     - 933ce26, clean checkout
+     - release 1.4: synthesis to GDS with the port hold stage, own scripts, release run and hand-off: SIGNOFF PASS; skew 0.552 ns and insertion 3.371 ns from the pin at ss, clock power 46.72 mW
+     - +0.481
+     - 0
+     - +0.116
+     - \-
+     - 0
+     - 835,001 µm² of cells
+     - `r27_release14.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -719,3 +739,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r24_clock_power.rst: r24_clock_power.rst
 .. _r25_release13.rst: r25_release13.rst
 .. _r26_clock_skew.rst: r26_clock_skew.rst
+.. _r27_release14.rst: r27_release14.rst
