@@ -1,5 +1,5 @@
 R79 to R85: clock insertion and skew after release 1.3
-=====================================================
+======================================================
 
 Release 1.3 (R78) left three of its own targets open: clock power at tt with the workload at most 35.8 mW (47.81
 signed off), insertion at ss at most 3.3 ns from the clock pin (3.411 ns) and skew at most 0.6 ns at every corner
@@ -79,7 +79,7 @@ the latest register at 3.157 ns and 0.668 ns of skew, where the routed block rea
 flow's extraction, so the clock balance stage's routed block judged the candidates below.
 
 R80: one root inverter for each trunk (insertion)
-------------------------------------------------
+-------------------------------------------------
 
 Each trunk got its own ``clkinv_16`` at the pin, so that neither root drives the other trunk's wire. Tree stage,
 estimated wires with the extraction rules' values: the constraints' ``buf_4`` driving cell then drove two
@@ -87,7 +87,7 @@ estimated wires with the extraction rules' values: the constraints' ``buf_4`` dr
 0.332 ns, and the latest register moved from 3.147 to 3.253 ns. Not routed.
 
 R81 and R82: lighter spines, and lighter spines and regions (insertion)
-----------------------------------------------------------------------
+-----------------------------------------------------------------------
 
 .. list-table:: Tree stage and routed block after clock balance, against R79's own stages
    :header-rows: 1
@@ -121,7 +121,7 @@ The lighter spines nearly doubled the hub buffers, whose inputs load the two tru
 the slowest stages; routing took 16 minutes against 4. Both were worse on every figure. Not carried further.
 
 R83 and R84: finer balance steps, and leaf buffers matched to the gate copies (skew)
------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------
 
 R83 set the balance step to 0.4 ns in the tree stage and the clock balance stage. R84 made the leaf buffer a
 ``clkbuf_4`` over at most 10 registers within 60 µm, the gate copies' rule, in place of a ``clkbuf_8`` over 16
@@ -200,7 +200,8 @@ Skew is within the 0.6 ns target. Insertion from the pin is 0.071 ns over the 3.
 now hang on the east hub, whose spines start 0.12 ns after the west hub's on sign-off's extraction, for the
 cause found under R79. Moving the east trunk inverter further east would load the shared root and slow the west
 hub by about as much as it gains (about 0.02 ns by the Liberty tables at the measured loads), so it was not run.
-The release build of both changes is R86 (``r27_release14.rst``).
+The release builds of both changes are R86 and R87 (``r27_release14.rst``); R87, with a port hold stage added,
+is release 1.4.
 
 Outcome for insertion
 ---------------------
