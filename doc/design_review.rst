@@ -183,8 +183,8 @@ as it then stood; the macro read hold and the trunk share showed no failing case
        adds only 0.28 to 0.36 ns at ss, since it sharpens the inverter's input slew and takes 0.031 pF off the
        spine. A region 0.21 ns early then ends 0.07 ns later than the latest, which raises the insertion.
      - moderate
-     - The tree stage adds a balance buffer only for each full balance step (0.5 ns) by which a region lies under the
-       latest one, so that a buffered region stays at or under the latest.
+     - The tree stage adds a balance buffer only for each full balance step (0.4 ns) by which a region lies under
+       the latest one, so that a buffered region stays at or under the latest.
      - tree stage log and clock report on the routed block (``runs/r13_clock_tree.rst``)
    * - CT-3
      - The output budget of 6.0 ns leaves out the launching register's clock arrival: with the result register

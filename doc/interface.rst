@@ -224,10 +224,10 @@ from attachment circuits too, where the queue manager ignores it.
      - the SA's group bit is 1
    * - 6
      - hairpin
-     - the DA hits, and its destination context equals the ingress context
+     - an individual DA (group bit 0) hits, and its destination context equals the ingress context
    * - 7
      - split horizon
-     - the DA hits, and the ingress and egress split-horizon groups are equal and not 0
+     - an individual DA (group bit 0) hits, and the ingress and egress split-horizon groups are equal and not 0
 
 When several conditions hold, the lowest code is given.
 
@@ -315,9 +315,12 @@ and the SA key
 * hits a non-static entry whose destination differs from the ingress context (a move), or
 * hits a non-static entry with a non-zero age (a refresh).
 
+Requests queued before ``CTRL.LEARN`` is cleared still run.
+
 A miss whose lookup saw four valid ways and a full CAM is dropped at once and counted as a learn drop. Other
 requests enter a learn queue of eight entries, and a request that finds the queue full is dropped and counted as
-a learn drop. The learn engine then runs each request, one every two cycles at most:
+a learn drop. A request that merges with a queued one, or is discarded as a duplicate, is never dropped for a full
+queue. The learn engine then runs each request, one every two cycles at most:
 
 * A CAM hit is refreshed or moved in place, after the entry's key is compared again. If the entry no longer holds
   the key (the sweep or a command removed it), the request is dropped and counted as a learn drop.
@@ -339,17 +342,20 @@ Requests for the same key are merged before they run:
 * A request whose key equals that of a request in execution or of one completed after its lookup read, with a
   different destination, is queued to run afterwards, at the way or CAM entry that the earlier request used.
 
-Every table command (write or insert or delete, by key or by index) discards the queued requests for the key
-that it names, and the requests whose lookup read the bucket before the command completed. Each is counted as a
+Every table command (write or insert or delete, by key or by index) discards the requests for the key that it
+names, whether queued or with a lookup that read the bucket before the command completed. Each is counted as a
 duplicate. A by-index write names the key in the holding registers.
 
 The sweep visits every bucket and then every CAM entry in turn, one step every ``SWEEP_STEP + 1`` cycles while
 ``CTRL.AGE`` is 1. A step adds one to the age of each valid, non-static entry that it visits, and removes the
-entry when the new age equals ``AGE_MAX``. Each removal is counted as aged. A step that falls due while an earlier
-one is still waiting makes the sweep overdue, and an overdue step is run ahead of learning, so the sweep keeps its
-interval under any learn load. A full pass takes ``(512 + CAM_DEPTH) x (SWEEP_STEP + 1)`` cycles. The engine
-runs at most one step every two cycles, so ``SWEEP_STEP`` values below 3 act as 3. Steps then come at most every
-four cycles, and learning keeps every other port-0 slot.
+entry, by clearing only its valid bit, when the new age equals ``AGE_MAX``. Each removal is counted as aged. A
+step that falls due while an earlier one is still waiting makes the sweep overdue, and an overdue step is run ahead
+of learning, so the sweep keeps its interval under any learn load. A full pass takes
+``(512 + CAM_DEPTH) x (SWEEP_STEP + 1)`` cycles. Each table command can lengthen the pass by up to its own length.
+The engine runs at most one step every two cycles, so ``SWEEP_STEP`` values below 3 act as 3. Steps then come at
+most every four cycles, and learning keeps every other port-0 slot. After a core reset the sweep starts at bucket 0.
+Clearing ``CTRL.AGE`` stops it where it is, and setting it again resumes there, with the first step
+``SWEEP_STEP + 1`` cycles later.
 
 Port 0 of the macros is shared in the order: table command, clear, overdue sweep step, learning, sweep step. Two
 read-modify-writes of different buckets overlap. A request for a bucket that is already being changed waits.
@@ -388,7 +394,7 @@ read-only registers are ignored without error. Bits not listed read 0. No regist
      - ``SWEEP_STEP``
      - RW
      - 0xFFFF
-     - 15:0 cycles between sweep steps, less one
+     - 15:0 cycles between sweep steps, less one. A write applies at once, to the step being timed.
    * - 0x0010
      - ``AGE_MAX``
      - RW
@@ -521,8 +527,10 @@ bucket on port 0, or as one CAM write, so lookups never see half an entry.
    * - 3
      - ``INDEX`` beyond the CAM
 
-``OP`` 0 and 7 complete with ``apb_pslverr`` and run nothing. A by-key search reads the bucket once and then
-compares one CAM entry a cycle, so insert and delete take about ``CAM_DEPTH + 8`` cycles.
+After other commands and outcomes, bits 24:2 are undefined.
+
+``OP`` 0 and 7 complete with ``apb_pslverr``, run nothing and leave ``CMD`` unchanged. A by-key search reads the
+bucket once and then compares one CAM entry a cycle, so insert and delete take about ``CAM_DEPTH + 8`` cycles.
 
 Resets
 ------
@@ -531,13 +539,15 @@ Resets
 
 A core reset alone (``rst_n``) empties the MAC table, the CAM and both context tables, and returns every register
 and counter to its reset value. Frames in flight and results not yet taken are lost, and the learn queue is
-emptied. Every way and CAM entry reads 0 once the clear is done.
+emptied. Once the clear is done, every way and CAM entry is invalid and reads 0, except that a way's key is
+rebuilt from a tag of 0, so MAC bits 8:0 read back as the bucket.
 ``desc_ready`` and ``result_valid`` are low during the reset. After the release, the block writes 0 to all 512
 words of every table, which takes about 520 cycles, and then raises ``desc_ready``. ``STATUS`` cannot be read in
-that time, because APB accesses to the core complete at once with ``apb_pslverr`` while the core is in reset or
-clearing. The core reports itself ready through a synchronizer 16 cycles before the clear ends, so an access
-that starts in those last cycles waits for the clear to end and then runs normally. An access that was waiting
-for the core when the reset came completes with ``apb_pslverr`` too.
+that time, because while the core is in reset or clearing, APB accesses to it complete with ``apb_pslverr``,
+without a wait state, or with three when the access begins in the first two ``pclk`` cycles after ``rst_n`` falls.
+The core reports itself ready through a synchronizer 16 cycles before the clear ends, so an access that starts in
+those last cycles waits for the clear to end and then runs normally. An access that was waiting for the core when
+the reset came completes with ``apb_pslverr`` too.
 
 An APB reset alone (``presetn``) abandons the access in progress, and ``apb_pready`` is low while ``presetn`` is
 low. A table access or command that the core had already started is completed in the core. Before the next access
@@ -564,8 +574,8 @@ Requests that meet
    * - an APB write of a context word and frames that read it
      - each frame sees the old or the new word, never a mix
    * - a table command and a learn request for the same key
-     - they run one after the other and the later one decides the entry; queued requests for the key, and requests
-       whose lookup read before the command completed, are discarded as duplicates
+     - they run one after the other and the later one decides the entry; the requests for the key, whether queued
+       or with a lookup that read the bucket before the command completed, are discarded as duplicates
    * - a table command and a sweep step on the same bucket or CAM entry
      - they run one after the other; the order is free
    * - two learn requests for the same key
@@ -579,6 +589,6 @@ Requests that meet
    * - descriptors while the result link is stalled
      - at most eight results are reserved, then ``desc_ready`` stays low; nothing is lost
    * - an APB access while the core is in reset or clearing
-     - ``apb_pslverr`` at once, no effect
+     - ``apb_pslverr`` with the wait states given in Resets, no effect
    * - ``presetn`` during an access
      - the access is abandoned on the bus, and completed in the core if the core had started it
