@@ -23,6 +23,11 @@ puts "clock report: $design_file at the $corner corner"
 read_db $design_file
 set ::clock_tree_built 1
 read_sdc $sdc_file
+set extra_sdc [setting_from_env CLOCK_EXTRA_SDC ""]
+if {$extra_sdc ne ""} {
+    puts "clock report: extra constraints from $extra_sdc"
+    read_sdc $extra_sdc
+}
 set_propagated_clock [all_clocks]
 
 # Read the parasitics
@@ -66,8 +71,8 @@ foreach clock [all_clocks] {
 }
 
 # Find the input that each clock pin drives
-# Insertion counts from there, so the driving cell of the constraints sets the transition at the pin while its
-# own delay stays the chip's.
+# The figure from the pin counts from there, so the driving cell of the constraints sets the transition at the pin
+# and its own delay is left out. The figure with the driver is the latest arrival itself, and the limit holds it.
 set root_pins {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
@@ -140,22 +145,27 @@ foreach name [dict keys $figures] {
     dict set figures $name nominal_with_driver [lindex $latest 0]
 }
 
-# Judge insertion from the pin and skew
+# Judge insertion with the driver and skew
+# The driving cell's own delay belongs to the chip, and the insertion limit is held with it. The figure from the pin
+# is printed beside it.
 foreach name [dict keys $figures] {
     set row [dict get $figures $name]
-    set insertion [dict get $row insertion]
+    set insertion [dict get $row with_driver]
     set skew [dict get $row skew]
-    set verdict [expr {$insertion <= $clock_max_insertion && $skew <= $clock_max_skew ? "PASS" : "FAIL"}]
-    if {$verdict eq "FAIL"} {
-        incr failures
+    set insertion_verdict [expr {$insertion <= $clock_max_insertion ? "PASS" : "FAIL"}]
+    set skew_verdict [expr {$skew <= $clock_max_skew ? "PASS" : "FAIL"}]
+    foreach verdict [list $insertion_verdict $skew_verdict] {
+        if {$verdict eq "FAIL"} {
+            incr failures
+        }
     }
-    puts [format "clock report: %s %s %s, %d pins, insertion %.3f ns from the pin at %.3f ns of transition, %.3f ns\
-        with the driver, at %s" $verdict $name $corner [dict get $row pins] $insertion [dict get $row pin_slew] \
-        [dict get $row with_driver] [dict get $row latest]]
-    puts [format "clock report: %s %s %s, skew %.3f ns down to %s" $verdict $name $corner $skew \
+    puts [format "clock report: %s %s %s, %d pins, insertion %.3f ns with the driver, %.3f ns from the pin at %.3f ns\
+        of transition, at %s" $insertion_verdict $name $corner [dict get $row pins] $insertion \
+        [dict get $row insertion] [dict get $row pin_slew] [dict get $row latest]]
+    puts [format "clock report: %s %s %s, skew %.3f ns down to %s" $skew_verdict $name $corner $skew \
         [dict get $row earliest]]
-    puts [format "clock report: %s %s without derates, insertion %.3f ns from the pin, %.3f ns with the driver" \
-        $name $corner [dict get $row nominal_insertion] [dict get $row nominal_with_driver]]
+    puts [format "clock report: %s %s without derates, insertion %.3f ns with the driver, %.3f ns from the pin" \
+        $name $corner [dict get $row nominal_with_driver] [dict get $row nominal_insertion]]
 }
 
 # Write the figures for the hand-off check
@@ -179,7 +189,7 @@ if {$figures_file ne ""} {
 
 # Report the verdict
 if {$failures > 0} {
-    puts "clock report: FAIL at the $corner corner, limits $clock_max_insertion ns insertion from the pin and\
+    puts "clock report: FAIL at the $corner corner, limits $clock_max_insertion ns insertion with the driver and\
         $clock_max_skew ns skew"
     exit 1
 }
