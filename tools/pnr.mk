@@ -117,16 +117,32 @@ $(PNR_DIR)/final/read_hold.ok: $(PNR_DIR)/final/lfe.odb scripts/check_macro_read
 	touch $@
 
 # Bad inputs that the routed checks must refuse
+# Every case runs even when an earlier one was not refused, and the target fails when any was not.
 .PHONY: routed-check-cases
-routed-check-cases: $(PNR_DIR)/final/lfe.odb
-	@echo "layout: tests/cases/rules_shifted_tracks.tcl must fail scripts/check_rules.tcl"
-	@if CHECK_DESIGN=$< CHECK_RULES_SETTINGS=tests/cases/rules_shifted_tracks.tcl $(PNR) scripts/check_rules.tcl; then \
-		echo "layout: the bad case passed scripts/check_rules.tcl" >&2; exit 1; fi
-	@echo "layout: tests/cases/read_hold_late_registers.sdc must fail scripts/check_macro_read_hold.tcl"
-	@if CHECK_DESIGN=$< CHECK_CORNER=fast CHECK_EXTRA_SDC=tests/cases/read_hold_late_registers.sdc \
+routed-check-cases: $(PNR_DIR)/final/lfe.odb $(PNR_DIR)/parasitics/slow.spef
+	@status=0; \
+	echo "layout: tests/cases/rules_shifted_tracks.tcl must fail scripts/check_rules.tcl"; \
+	if CHECK_DESIGN=$< CHECK_RULES_SETTINGS=tests/cases/rules_shifted_tracks.tcl $(PNR) scripts/check_rules.tcl; then \
+		echo "layout: the bad case passed scripts/check_rules.tcl" >&2; status=1; fi; \
+	echo "layout: tests/cases/read_hold_late_registers.sdc must fail scripts/check_macro_read_hold.tcl"; \
+	if CHECK_DESIGN=$< CHECK_CORNER=fast CHECK_EXTRA_SDC=tests/cases/read_hold_late_registers.sdc \
 		$(PNR) scripts/check_macro_read_hold.tcl; then \
-		echo "layout: the bad case passed scripts/check_macro_read_hold.tcl" >&2; exit 1; fi
-	@echo "layout: every bad routed case was refused"
+		echo "layout: the bad case passed scripts/check_macro_read_hold.tcl" >&2; status=1; fi; \
+	echo "layout: tests/cases/clock_report_weak_driver.sdc must fail scripts/clock_report.tcl on the insertion" \
+		"with the driver alone"; \
+	if CHECK_DESIGN=$< CLOCK_CORNER=slow CLOCK_SPEF=$(PNR_DIR)/parasitics/slow.spef \
+		CLOCK_EXTRA_SDC=tests/cases/clock_report_weak_driver.sdc $(PNR) scripts/clock_report.tcl \
+		> $(PNR_DIR)/final/clock_report_weak_driver.log 2>&1; then \
+		echo "layout: the bad case passed scripts/clock_report.tcl" >&2; status=1; fi; \
+	limit=$$(awk '$$1 == "set" && $$2 == "clock_max_insertion" {print $$3}' flow/settings.tcl); \
+	awk -v limit="$$limit" '/^clock report: (PASS|FAIL) clk slow, [0-9]+ pins, insertion / { \
+		found = 1; print; if ($$3 == "FAIL" && $$9 > limit && $$14 <= limit) refused = 1 } \
+		/^clock report: (PASS|FAIL) clk slow, skew / { print; if ($$3 != "PASS") refused = 0 } \
+		END { exit !(limit != "" && found && refused) }' $(PNR_DIR)/final/clock_report_weak_driver.log || { \
+		echo "layout: the bad case was not refused on the insertion with the driver alone, see" \
+			"$(PNR_DIR)/final/clock_report_weak_driver.log" >&2; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "layout: a bad routed case was not refused" >&2; exit 1; fi; \
+	echo "layout: every bad routed case was refused"
 
 # Bad inputs that the checks must refuse
 .PHONY: layout-check-cases
