@@ -315,8 +315,8 @@ Review of release 1.2
      - serious
      - ``make parasitics`` extracts the routed block in openroad with the kit's rules of each corner, as sign-off
        does; the clock report and the hand-off read those SPEF files. Insertion is measured from the clock pin, at
-       the transition that the constraints' driving cell gives there, and printed with and without that cell's
-       delay (plan, Budget).
+       the transition that the constraints' driving cell gives there, and with that cell's delay, which the report
+       judges (plan, Budget; item L-1).
      - release run R78: the report reads 3.411 ns from the pin and 3.584 ns with the driver at ss; the hand-off
        check holds the model's clock latency to the report within 25 ps at each corner, and refuses a report on
        other parasitics with insertion 100 ps late (``runs/r25_release13.rst``)
@@ -342,3 +342,42 @@ Review of release 1.2
      - The README gives the count as the release run's sign-off gave it, names both survivors, and points to the
        project's proof of survivor 3.
      - README, from R78; ``runs/r19_mutant_proof.rst``
+
+Review of release 1.4
+---------------------
+
+The landed release 1.4 was read, with nothing run, and two items were filed against its clock report and its
+interface specification. Each row gives the item, the change and the run that covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - The clock report's verdict compared only insertion from the pin with the 3.6 ns limit, which the plan holds
+       with the driving cell's delay; on release 1.4 the driver adds 0.181 ns at ss, so a tree up to that much
+       over the limit would have passed.
+     - moderate
+     - The report judges insertion with the driver for both clocks at every corner, beside skew, and prints the
+       figure from the pin; a ``buf_2`` on the clock pin is a bad case that must fail on the figure with the
+       driver alone.
+     - R88: the report passes on release 1.4's block at every corner, 3.552 ns with the driver at ss; under the
+       ``buf_2`` case it fails at 3.757 ns with the driver and 3.458 ns from the pin
+       (``runs/r28_clock_report_driver.rst``)
+   * - L-2
+     - The interface specification left open or misstated the read-back of a cleared way's key, the wait states
+       of an access during a core reset, ``CMD`` after ``OP`` 0 and 7, ``CMD_STATUS`` bits 24:2 after other
+       commands, which requests a table command discards, the pass length under table commands, what a removal
+       clears, the DA of drop reasons 6 and 7, merging against a full queue, where the sweep starts and resumes,
+       queued requests after ``CTRL.LEARN`` is cleared and when a ``SWEEP_STEP`` write applies; design review
+       CT-2 gave a balance step of 0.5 ns where 0.4 ns is in use.
+     - minor
+     - The interface specification states each point (Result's drop reasons, Learning and aging, Registers,
+       Table commands, Resets, Requests that meet), the integration notes' Resets table agrees, and CT-2 gives
+       0.4 ns.
+     - documents only; no run

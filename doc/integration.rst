@@ -434,12 +434,14 @@ These arrivals were timed for these notes by openroad on the final DEF of R62, w
 and with the functional constraints, once without and once with their driving cells. They come from no script of
 the project. The reference registers that these sessions found have the arrivals of the stand-alone SDC.
 
-The project's clock report (``make clock-report``) judges insertion, the latest late arrival less the arrival at
-the clock pin's own input, at the transition that the constraints' ``buf_4`` driver gives there, and skew, the
-spread of the late arrivals. It reads the SPEF of ``make parasitics``, openroad's extraction with the kit's rules
-as sign-off extracts, which is also the hand-off SPEF, and prints insertion from the pin and with the driver's own
-delay. The hand-off check holds the Liberty model's clock latency to it within 25 ps at every corner. The table
-above rests on the router's extraction of R62; the report of the release run R87 (release 1.4) reads:
+The project's clock report (``make clock-report``) judges insertion with the driver, the latest late arrival at a
+register or macro clock pin, against the 3.6 ns limit, and skew, the spread of the late arrivals, for both clocks
+at every corner. Beside it, it prints insertion from the pin, the latest late arrival less the arrival at the clock
+pin's own input, at the transition that the constraints' ``buf_4`` driver gives there. It reads the SPEF of ``make
+parasitics``, openroad's extraction with the kit's rules as sign-off extracts, which is also the hand-off SPEF. The
+hand-off check holds the Liberty model's clock latency to both figures within 25 ps at every corner. The table
+above rests on the router's extraction of R62; the report of the release run R87 (release 1.4) reads as follows,
+and the report run on the same block in R88 gave the same figures and a pass at every corner:
 
 .. list-table:: Clock report of R87 (ns), kit's extraction rules
    :header-rows: 1

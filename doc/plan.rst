@@ -284,17 +284,17 @@ then gave 3.66 ns. The east hub takes the far east regions on spines of about 1 
 Budget
 ~~~~~~
 
-Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. Insertion is measured from
-the clock pin, at the input transition that the constraints' driving cell gives there; the driving cell's own
-delay belongs to the chip, and the 3.6 ns limit is held with it. The clock report measures it on the same
-extraction as the hand-off SPEF of each corner (the kit's rules): on the release 1.4 block (R87) 3.371 ns at ss
-from the pin, 3.552 ns with the driving cell, with 0.552 ns of skew (release 1.3, R78: 3.411 ns, 3.584 ns and
-0.641 ns). The table gives the stages
-to the farthest register, computed by ``scripts/clock_budget.py`` from the leaf cells' places on the routed block
-of run R57. Each stage's delay and output slew come from the ss_100C_1v60 Liberty tables, interpolated in input
-slew and load and taken times 1.05 for the late derate. Loads are the stage's spanning wire with 12% detour plus
-its pins, with every tree wire at 0.245 fF/µm. Both hubs' farthest registers are given, each through its own
-trunk inverter.
+Insertion must stay at or below 3.6 ns with skew at or below 0.7 ns at every corner. Insertion is measured from the
+clock pin, at the input transition that the constraints' driving cell gives there; the driving cell's own delay
+belongs to the chip, and the 3.6 ns limit is held with it. The clock report measures insertion from the pin and
+with the driving cell on the same extraction as the hand-off SPEF of each corner (the kit's rules), and judges the
+figure with the driving cell against the limit, beside skew: on the release 1.4 block (R87) 3.552 ns at ss with the
+driving cell, 3.371 ns from the pin, with 0.552 ns of skew (release 1.3, R78: 3.584 ns, 3.411 ns and 0.641 ns). The
+table gives the stages to the farthest register, computed by ``scripts/clock_budget.py`` from the leaf cells'
+places on the routed block of run R57. Each stage's delay and output slew come from the ss_100C_1v60 Liberty
+tables, interpolated in input slew and load and taken times 1.05 for the late derate. Loads are the stage's
+spanning wire with 12% detour plus its pins, with every tree wire at 0.245 fF/µm. Both hubs' farthest registers are
+given, each through its own trunk inverter.
 
 .. list-table::
    :header-rows: 1

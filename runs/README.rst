@@ -712,6 +712,16 @@ view or on estimated wires are estimates. The records beside this file give the 
      - 0
      - 835,001 µm² of cells
      - `r27_release14.rst`_
+   * - R88
+     - 55e791a, clean checkout
+     - release 1.4 built again with the clock report judging insertion with the driving cell: final netlist and DEF of R87 byte for byte; release run SIGNOFF PASS; clock report PASS, 3.552 ns with the driver at ss; weak driver case refused, read hold case not refused
+     - +0.481
+     - 0
+     - +0.116
+     - \-
+     - 0
+     - 835,001 µm² of cells
+     - `r28_clock_report_driver.rst`_
 
 .. _r01_cam_depth.rst: r01_cam_depth.rst
 .. _r02_pin_access.rst: r02_pin_access.rst
@@ -740,3 +750,4 @@ view or on estimated wires are estimates. The records beside this file give the 
 .. _r25_release13.rst: r25_release13.rst
 .. _r26_clock_skew.rst: r26_clock_skew.rst
 .. _r27_release14.rst: r27_release14.rst
+.. _r28_clock_report_driver.rst: r28_clock_report_driver.rst
