@@ -154,6 +154,9 @@ Open and weak
   ``u_mac_table.g_macro[1].u_ram.u_macro/dout0[13]`` (macro clock 1.043, data 0.357, register clock 1.452, hold
   -0.041, margin 0.050, shared path 0.062). Without the case the check reads +0.220 ns at ff. On the block of
   ``r12_signoff.rst`` the case failed by -0.021 ns against +0.023 ns without it. ``make routed-check-cases``
-  therefore fails, and the case stays in as a listed miss. The check itself was not changed.
+  therefore fails, and the case stays in as a listed miss. The check itself was not changed. In scratch runs on
+  the same block, outside the repository and after R88, late derates of 1.35 and 1.40 in place of the case's
+  1.30 made the check fail with worst margins of -0.046 and -0.093 ns on the same path (23 and 45 of 623 read
+  paths missing); neither is a committed case.
 - ``make routed-check-cases`` is run by hand; neither ``make ci`` nor ``make signoff`` runs it.
 - Insertion with the driver at ss keeps 48 ps to the limit.
