@@ -501,8 +501,8 @@ clock after the reset input rises. You can therefore drive them from any source.
        reset value. Frames in flight and results not yet taken are lost, and the learn queue is emptied.
        ``desc_ready`` and ``result_valid`` are low during the reset. After the release the block clears every
        table in about 520 cycles and then raises ``desc_ready``. While the core is in reset or clearing, APB
-       accesses to it complete with ``apb_pslverr`` and have no effect, without a wait state, or with three when
-       the access begins in the first two ``pclk`` cycles after ``rst_n`` falls.
+       accesses to it complete with ``apb_pslverr`` and have no effect, with the wait states that the interface
+       specification gives in Resets.
    * - ``presetn``
      - The APB access in progress is abandoned, and ``apb_pready`` is low while ``presetn`` is low. A table access
        or command that the core had already started is completed in the core, and the handshake between the
