@@ -544,8 +544,8 @@ rebuilt from a tag of 0, so MAC bits 8:0 read back as the bucket.
 ``desc_ready`` and ``result_valid`` are low during the reset. After the release, the block writes 0 to all 512
 words of every table, which takes about 520 cycles, and then raises ``desc_ready``. ``STATUS`` cannot be read in
 that time, because while the core is in reset or clearing, APB accesses to it complete with ``apb_pslverr`` and
-have no effect, without a wait state, or with three when the ``pclk`` edge that ends the setup phase is the first
-or second after ``rst_n`` falls.
+have no effect, without a wait state when the ``pclk`` edge that ends the setup phase is the third after ``rst_n``
+falls or later. Every access whose setup phase ends earlier completes by the sixth ``pclk`` edge after the fall.
 The core reports itself ready through a synchronizer 16 cycles before the clear ends, so an access that starts in
 those last cycles waits for the clear to end and then runs normally. An access that was waiting for the core when
 the reset came completes with ``apb_pslverr`` too.
